@@ -1,0 +1,227 @@
+=========================
+Bryony-L2P design review
+=========================
+
+1 Findings on the plan
+======================
+
+The plan was checked against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries, the clock and power plans, and the design's own hazards. The
+findings and their fixes are below. Every fix is part of the plan and the
+interface specification. A cover marked planned names the testbench case or
+run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A line of a flash-resident segment is cached and its walk entry freed.
+       An update then hits it, but neither the tag nor the data word records
+       the flash bit, and the slice has no segment base for the
+       write-through address. Asking the directory on the hit path would
+       take six edges more than the nine allowed.
+     - high
+     - A flash-resident bit per set and way in slice flops, written at
+       install, cleared by invalidation and read at edge 4. An update that
+       hits a flagged line is answered REFUSED with no write. The
+       write-through unit looks up the base in the directory cache itself,
+       off the hit path.
+     - run ``test=updates``: update of a cached flash-resident line (REFUSED
+       within 9 cycles, no write) and update hit on a host line whose
+       pointer left the directory cache (AWADDR and strobe), planned
+   * - R2
+     - An update hits way 2 of a set in the cycle in which the first beat of
+       another line takes way 2 as its victim. The update's write-back lands
+       after the fill and overwrites a word of the new line, and forwarding
+       on set, way and word can hand the old word to the new line's
+       requests.
+     - high
+     - The first beat cancels the SRAM writes of pending write-backs to that
+       set and way, whose write-throughs still go out. A walk entry is freed
+       only after its last replayed write-back. Amended by case 1 of
+       section 2.
+     - run ``test=victim``: fill beats against update hits on the victim way,
+       every entry checked against the model, planned. Murphi pipeline model
+   * - R3
+     - Five misses in one set issue five ARs. The slave interleaves the first
+       beats of four of them, which take all four ways, then offers the
+       fifth first beat. No way is free, RREADY falls, and the other beats
+       wait behind it, so the shared R channel deadlocks.
+     - high
+     - A walk claims its victim way when it issues its AR, and issues only
+       when its set has a way neither claimed nor pinned. Fill beats take
+       the first SRAM slot, and RREADY falls only in reset.
+     - run ``test=walks``: five to seven misses into one set with R beats
+       interleaved, a bound on every response, planned. Murphi walk model
+       with more lines than ways
+   * - R4
+     - A cold sequential stream parks 15 requests per line. With few parked
+       slots, a request finds none after two lines per slice. Held at edge
+       4, it blocks the replays that would free slots, and the slice
+       deadlocks. The same happens when every walk entry is in use.
+     - high
+     - Admission to edge 3 reserves the walk entry, parked record and update
+       word, counting the requests at edges 3 and 4. Otherwise the request
+       waits in the input queue behind the credits. 16 records per entry and
+       ``2*WALK_DEPTH`` update words. Extended by case 3 of section 2.
+     - run ``test=cold``: cold stream with 830 to 870 cycles of read latency,
+       every response checked, walks in flight reported, planned. Murphi
+       pipeline model with two walk entries
+   * - R5
+     - ``hresetn`` pulses while 64 walks are in flight. The register set
+       resets, the core takes it as a copy with zero bases, and later walks
+       read address 0. A reset one ``hclk`` cycle into a transfer can also
+       hand the core a mixed copy with the enable set.
+     - high
+     - The holding register loads only while the handshake is idle and is
+       not cleared by ``hresetn``. The core replaces its bases only from a
+       whole copy with the enable set, and a copy with the enable clear
+       changes only the enable.
+     - run ``test=rst_fabric``: walks in flight across a fabric reset, and
+       ``hresetn`` at every ``hclk`` cycle of one transfer, planned
+   * - R6
+     - ``hresetn`` rises and the master writes ENABLE in the next ``hclk``
+       cycle. A slave reset through a two-flop synchronizer still loads
+       reset values at that edge, so the write is lost with an OKAY.
+     - high
+     - The AHB-Lite slave takes ``hresetn`` directly as a synchronous reset,
+       timed as an ``hclk`` input. Only the core's view passes a
+       synchronizer.
+     - run ``test=rst_fabric``: register write in the first ``hclk`` cycle
+       after ``hresetn`` rises. Run ``test=rst_core``: a request presented
+       when ``rst_n`` rises, planned
+   * - R7
+     - With ARREADY registered at the north edge, the master sees a
+       handshake one cycle late and holds ARVALID a second cycle, so the
+       slave takes the AR twice and returns beats for an ID in use.
+     - medium
+     - R and B are registered at the north edge. AR, AW and W leave from
+       output registers that use their ready input in the same cycle, with
+       about 550 ps left after the 590 ps budget.
+     - run ``test=random``: random AR, AW and W ready, with the AXI slave's
+       check that no ID is reused while outstanding, planned
+   * - R8
+     - An update is answered and its write-through then gets SLVERR. The
+       cache holds the new entry and the host the old one, so after an
+       eviction a lookup returns the old page without any sign.
+     - medium
+     - A B error invalidates the line through the outstanding-write table
+       and is counted in ERR_B. Extended by case 4 of section 2.
+     - run ``test=errors``: B error on an answered update, then the line is
+       refetched from the host, planned
+   * - R9
+     - With edge 1 in the north header, the hop from edge 1 to a south
+       slice's input register runs up to about 275 um of spine into the
+       slice, so the slice's input budget depends on its context.
+     - low
+     - Edge 1 stands at the die centre, so every hop is at most about
+       165 um and no path both crosses the boundary and runs the spine.
+     - flat timing run from the edge-1 registers to all four slice
+       instances (runs/), planned
+   * - R10
+     - Five 42 um directory SRAMs make a 210 um column, two thirds of the
+       spine, and the clock branch point at the die centre falls on an SRAM.
+     - low
+     - A 210 um column centred on the die with pins facing one logic strip,
+       and the branch buffers beside it.
+     - top floorplan run and its global-route overflow (runs/), planned
+   * - R11
+     - Counted from the formats, the north edge has about 650 pins, not 530,
+       and pins over a slice column reach the spine only through a header
+       that was sized on the smaller count.
+     - low
+     - The header height is set from its east-west track count (652 north
+       pins, 271 tracks over the worst column, 546 available in 15 um).
+     - top pin placement and global route run (runs/), planned
+   * - R12
+     - Sized from synthesized area, the slice reads 53% at synthesis but 57
+       to 61% routed after scan, tree and hold buffers, and synthesis counts
+       SRAMs 164 um2 smaller than their LEF. At the top, counting slices as
+       macros gives about 85%, so the rule cannot size the top.
+     - low
+     - The slice is sized from the scan netlist plus expected buffers with
+       macros at LEF size, and its 53% is judged on the routed slice. The
+       top is sized from slices, spine and header, with no utilization
+       target.
+     - utilization script on the routed slice (runs/), planned
+
+2 Findings on the fixed plan
+============================
+
+The fixed plan was reviewed again in the same way. The five cases below held
+for it, and their fixes are now part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - An update hits a way and its write-back is pending. A lookup of the
+       same word reads the SRAM and needs the merged word by forwarding. The
+       first beat of a fill into that set and way arrives before the lookup
+       reaches edge 4 and, under the R2 fix, cancels the forwarding source
+       too, so the lookup returns the entry as it was before the update.
+     - high
+     - The first beat cancels only the SRAM writes. The merged words stay
+       forwarding sources for requests that read before the tag clear.
+     - run ``test=victim``: fill beats against update hits on the victim way,
+       planned
+   * - 2
+     - Fill beats win the SRAM slot for four or more cycles while updates
+       that hit keep arriving. The plan forwards from one write-back
+       register and the word written one cycle earlier, so a second
+       write-back overwrites the first, which is lost from the SRAM and from
+       forwarding.
+     - high
+     - A write-back queue of three entries, each a forwarding source. No
+       new request enters edge 3 while a fill beat holds a data way, so only
+       the updates at edges 3, 4 and 5 can add to it.
+     - run ``test=victim``: as for case 1, with update hits back to back
+       while beats arrive, planned
+   * - 3
+     - Admission reserves walk entries, records and update words but not the
+       response place or the write-through place. With ``rsp_ready`` held
+       low, or the write-through queue full behind a slow B, a request or a
+       replay reaches edge 5 with nowhere to go, and the pipeline must stall
+       where nothing may stall.
+     - high
+     - Admission reserves a response credit, and for an update a
+       write-through queue place and table entry, for new requests and
+       replays alike.
+     - run ``test=updates``: ``rsp_ready`` low for 150 cycles under hits and
+       replays, and a B latency of 300 cycles under many updates, planned
+   * - 4
+     - A write-through's base lookup misses the directory cache, and the
+       directory fetch gets an R error, or the pointer has become not
+       present or flash-resident. The table entry waits for a base that never
+       comes, and the line fetch that waits for it, with every request
+       parked behind it, hangs.
+     - high
+     - A failed lookup of a write-through acts as a B error. The line is
+       invalidated, the table entry freed, no AW or W is issued, and ERR_B
+       counts one.
+     - run ``test=errors``: failed pointer lookup of a write-through,
+       planned
+   * - 5
+     - Software writes new directory bases while lines fetched through the
+       old tables are cached. The new bases take effect at once, walks in
+       flight mix old and new tables, and cached lines keep answering from
+       the old map.
+     - high
+     - When a copy raises the enable or changes a base, acceptance stops,
+       walks and write-throughs drain with the old bases, the new bases
+       load, all invalidation passes run, and acceptance resumes.
+     - run ``test=rst_fabric``: new tables after a fabric reset, cached pages
+       show the new entries, planned

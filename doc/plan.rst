@@ -1,0 +1,619 @@
+=======================
+Bryony-L2P design plan
+=======================
+
+1 Design
+========
+
+Bryony-L2P is the logical-to-physical map walker of a DRAM-less SSD
+controller, built in ASAP7 at 850 MHz. The top level ``l2p_top`` holds four
+identical hardened map-cache slices ``l2p_slice`` around a north-south spine.
+Requests enter on the north edge, are steered to a slice by a hash of line and
+namespace bits, and are answered on the south edge. A miss is walked through
+a directory cache in the spine and fetched over a 128-bit AXI4 master. Table
+bases are set over an AHB-Lite slave on the fabric clock. The ports,
+formats and behaviour are specified in the interface specification.
+
+Each slice caches map lines in 64 sets of 4 ways, indexed by a hash of line
+and namespace bits, with the namespace kept in every tag, so that
+invalidate-all and invalidate-by-namespace are one 64-set pass. This is the
+organization of the TLB in the commit "MMU: Add a TLB to store 4kB page
+translations" (a 6-bit hashed index over address and process ID bits, entries
+tagged with the process ID) and of the commit "MMU: Implement a page-walk
+cache" (valid bits and IDs of all ways kept together, so that invalidate-all
+and invalidate-by-ID take 64 cycles). A translation table programmed through
+registers on one bus and used on an AXI4 master follows the thesis "Design
+and Implementation of an Memory Management Unit (MMU)", section 3.3.
+
+1.1 Units
+---------
+
+The spine contains the units below, in data-flow order.
+
+==========================  =====  ================================================
+Unit                        Clock  Contents
+==========================  =====  ================================================
+ingress                     clk    two-entry skid buffer, request check, slice
+                                   hash, one credit counter per slice
+directory cache             clk    five ``fakeram_256x64`` (four ways of two
+                                   pointers, one of four 16-bit way tags),
+                                   pseudo-LRU in flops, round-robin lookups,
+                                   miss queue merging misses to one pair
+AXI master                  clk    AR arbitration of four slices and the
+                                   directory, R routing by ID, AW and W from four
+                                   slices, B routing
+egress                      clk    one response queue per slice, merge, output
+                                   register
+registers                   hclk   AHB-Lite slave, bases, enable, invalidation
+                                   command, status, error counters
+configuration crossing      both   handshake synchronizers, holding register,
+                                   copy to clk, status back to hclk
+control                     clk    reset and invalidation sequencing, enable, drain
+==========================  =====  ================================================
+
+Each slice contains the units below.
+
+==========================  ==========================================================
+Unit                        Contents
+==========================  ==========================================================
+lookup pipeline             input queue, admission, set hash, four
+                            ``fakeram_256x128`` data ways, four ``fakeram7_64x28``
+                            tag ways, four-way compare, 128-bit way select, entry
+                            select, write-back queue of three entries, each a
+                            forwarding source
+walk queue                  ``WALK_DEPTH`` entries, single-cycle merge compare and
+                            allocate, 16 parked records per entry, a store of
+                            ``2*WALK_DEPTH`` new pages, victim claim
+fill                        beat writes into the claimed way, tag clear on the first
+                            beat, install on the last
+line state                  pseudo-LRU (64 x 3 bits) and a flash-resident bit per set
+                            and way (256 bits), in flops
+write-through               table of eight outstanding write-throughs in update
+                            order, base lookup in the directory cache, AW/W
+                            requests, completion from B, line check before a fetch
+invalidation                one 64-set pass over the tag ways, all or by namespace
+SRAM slot arbiter           one access per data way and cycle, in the order fill
+                            beat, write-back, replay, new request
+==========================  ==========================================================
+
+2 Targets
+=========
+
+The targets below come from the specification's requirements. Timing is
+judged at SS, 0.63 V, 100 C, and hold also at FF.
+
+==============================  ==================================================
+Target                          Value
+==============================  ==================================================
+core clock ``clk``              850 MHz, 1176 ps, setup uncertainty 35 ps, hold
+                                uncertainty 10 ps
+fabric clock ``hclk``           333 MHz, 3000 ps, asynchronous to ``clk``
+modes                           ``func``, and ``shift`` with both clocks at 100 MHz
+hit latency                     at most 9 cycles from acceptance to response, in
+                                every slice
+hit throughput                  one lookup per cycle, sustained
+input delays                    requests 530 ps, AXI4 590 ps
+output delays                   AXI4 590 ps, responses 640 ps
+AHB-Lite delays                 1200 ps of 3000 ps, in and out
+slice outline                   1:1.3, tall, 53% utilization
+channels between slices         at most 10 um, plain
+routing layers                  slices M1 to M6, top M1 to M7, M8 and M9 for the
+                                chip grid
+SLVT share                      at most 25% of the cells of each level
+static IR drop                  at most 3% per rail, shared 1% slice and 2% top
+size                            about 117,000 cells (25,000 per slice, 17,000 at
+                                the top) and 37 SRAM macros
+test                            full scan, clock gating
+==============================  ==================================================
+
+3 Hit pipeline and latency
+==========================
+
+The hit path crosses the register edges below. Edge 0 is the acceptance at
+the north edge, and edge 8 loads the south output register.
+
+====  =====================  ================================================
+Edge  Place                  Registered
+====  =====================  ================================================
+0     spine, north header    request in the ingress register
+1     spine, centre          slice chosen, credit taken
+2     slice                  slice input register
+3     slice                  set address latched by the tag and data SRAMs
+4     slice                  tag compare, hit way, 128-bit word, merge compare,
+                             walk allocate on a miss
+5     slice                  32-bit entry, response word
+6     spine, beside slice    response stage
+7     spine                  north pair: mid-spine stage. South pair: matching
+                             stage
+8     spine, south           south output register, ``rsp_valid``
+====  =====================  ================================================
+
+The hit latency is therefore 8 cycles of the 9 allowed, with one cycle kept
+in reserve. The spine takes 2 cycles from the north edge to the slice pins
+and 3 from the slice pins to ``rsp_valid``, and the slice takes 3, so every
+slice sees the same count. Every slice port is registered inside the slice
+and again in the spine, so no path both crosses the level boundary and runs
+along the spine. The longest hop from a spine register to a slice pin is
+about 165 um (section 6.3).
+
+Two paths bound the slice clock. The hit path from edge 3 to edge 4 holds
+the SRAM clock-to-output of 218 ps, a 28-bit compare of four ways and the
+128-bit way select. After the SRAM, the uncertainty and the setup, about
+880 ps remain for the compare and the select. The merge compare at edge 4
+compares the line and namespace (35 bits) against ``WALK_DEPTH`` entries and
+allocates in the same cycle, so that a second miss to a line allocated one
+cycle earlier is caught.
+
+4 Sizes and margins
+===================
+
+4.1 Map cache and directory cache
+---------------------------------
+
+The cache sizes below follow from the formats.
+
+=============================  ===============================  ===============
+Item                           Derivation                       Size
+=============================  ===============================  ===============
+entries per slice              64 sets x 4 ways x 16 entries    4,096
+entries, all slices            4 x 4,096                        16,384
+data SRAM word                 4 entries x 32 bits              128 bits
+data SRAM depth                64 sets x 4 words                256
+tag SRAM word                  valid, 4 ns bits, ``L[30:8]``    28 bits
+pointer pairs                  256 sets x 4 ways                1,024
+pages reached by the pairs     2,048 pointers x 2,048 lines     2\ :sup:`26`
+                               x 16 entries
+=============================  ===============================  ===============
+
+4.2 Walk queue and parking
+--------------------------
+
+``WALK_DEPTH`` is planned at 16, and 8 to 24 is accepted. A cold sequential
+stream sends 16 requests to each line, and the hash spreads consecutive lines
+over the four slices, so each slice starts a new line every 64 cycles at full
+rate. A slice then needs one walk entry per 64 cycles of walk time, which
+gives the coverage below. The walk time is the directory lookup, the host
+latency of four beats and the 16 replays.
+
+==========  ================  ===============  ========================
+WALK_DEPTH  Fetches in        Walk time kept   Host latency at which a
+            flight, block     at full rate     random miss stream fills
+                                               R (4 beats per line)
+==========  ================  ===============  ========================
+8           32                512 cycles       128 cycles
+16          64                1,024 cycles     256 cycles
+24          96                1,536 cycles     384 cycles
+==========  ================  ===============  ========================
+
+Each entry parks 16 records, enough for every entry of its line, so the
+sequential stream never waits for a record. A record holds the tag, entry
+index and opcode, and the store index of its new page (20 bits at
+``WALK_DEPTH`` 16). The store of ``2*WALK_DEPTH`` new pages serves two parked
+updates per walk on average. A cold stream of updates parks 15 per line and
+keeps only about two lines per slice in flight, which is accepted.
+
+The flops of the slice grow with ``WALK_DEPTH`` (W below) as estimated. The
+four scan chains of at most 2,000 flops hold 8,000 flops, which bounds
+``WALK_DEPTH``.
+
+==================================  =======================  ===================
+Item                                Bits                     At WALK_DEPTH = 16
+==================================  =======================  ===================
+parked records                      16 x W x 20              5,120
+parked update store                 2 x W x 32               1,024
+walk entries (line, ns, base,       about 80 x W             1,280
+state, victim, count)
+subtotal per entry                  about 464 x W            7,424
+input queue                         8 x 82                   656
+pipeline edges 2 to 5               about 420                420
+write-back queue                    3 x 138                  414
+pseudo-LRU and flash bits           192 + 256                448
+write-through table                 8 x about 110            880
+port registers                      about 480                480
+total, estimate                     about 3,300 + 464 x W    about 10,700
+total, first synthesis              measured: see runs/      measured: see runs/
+==================================  =======================  ===================
+
+The estimate exceeds 8,000 flops at 16 and reaches it near 10. The first
+synthesis therefore decides ``WALK_DEPTH`` as the largest value from 8 to 24
+for which the scan flops fit four chains of 2,000, the merge compare closes
+at edge 4 and the recomputed outline stays within the die plan.
+
+==================================  ===================================
+Decision                            Value
+==================================  ===================================
+``WALK_DEPTH`` chosen               measured: see runs/
+slice flops at that depth           measured: see runs/
+==================================  ===================================
+
+4.3 Credits and queues
+----------------------
+
+Every channel between a slice and the spine is credit based, and each depth
+in ``l2p_pkg`` is set against its round trip. The round trip is the number of
+cycles from taking a credit to taking it again, with one register at each
+slice port, one at each spine hop and one for the counter. A sender sustains
+``depth / round trip`` transfers per cycle, up to one.
+
+=================  ======  ==============================  ======  =========================
+Channel            Depth   Round trip                      Cycles  Sustained rate
+=================  ======  ==============================  ======  =========================
+req (ingress to    8       take at edge 1, slice input     5       1 per cycle, 3 cycles
+slice)                     register, place freed at edge           spare
+                           3, spine register, counter
+rsp (slice to      12      take before edge 3, response    11      1 per cycle, 1 cycle
+egress), north             at edge 5, edges 6 to 8, place          spare
+pair                       freed, two spine hops back,
+                           slice register, counter
+dir_req, ar, wt    2       send, spine queue, departure,   5       0.4 per cycle per slice
+(slice to spine)           slice register, counter
+=================  ======  ==============================  ======  =========================
+
+A hit stream aimed at one slice needs one request and one response per cycle,
+which the first two rows give. The shared channels need less. Map-line reads
+are bounded by R at one line per 4 cycles for the whole block, and the
+directory cache serves one lookup per cycle for all slices. Write-throughs
+are bounded by W at one per cycle, so updates aimed at one slice are limited
+to 2 in 5 cycles by the wt channel, and updates spread over the slices are
+not limited.
+
+The slice input queue (8 places) is deeper than the request round trip, and
+an egress queue holds 12 responses of its slice while ``rsp_ready`` is low.
+
+4.4 Write-back queue
+--------------------
+
+An update that hits writes its word back from edge 6, and fill beats take the
+data SRAM slot first. A new request reads all four data ways, so none enters
+edge 3 while a fill beat holds a way. The updates that can still create a
+write-back are those already at edges 3, 4 and 5, so a queue of three
+write-backs is never full. Each entry is also a forwarding source, matched
+on set, way and word at edge 4. A replay writes back to its pinned way, which
+is never a fill victim, so its write-back never waits behind fill beats.
+
+5 Clocks, resets, modes and scan
+================================
+
+5.1 Clocks
+----------
+
+``clk`` and ``hclk`` are asynchronous. The only crossings are the
+configuration transfer, the status return and the two reset synchronizers.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+core period (1176 ps) with ``set_false_path -hold``. The holding register
+and the status word stay unchanged for at least two cycles of the receiving
+clock before they are sampled, so a bound of one core period on their skew
+is enough, and hold has no meaning between asynchronous clocks.
+
+``clk`` enters on the north edge on the spine's centre line and runs down the
+spine to the branch point on the centre line of the channel between the
+north and south slices (y = 158 um), beside the directory SRAM column where
+the branch buffers stand. From there, four branches matched in length (about
+103 um, 22 um across and 81 um along the spine) reach the slice clock pins,
+which sit at the middle of each slice's spine edge, and further branches
+feed the top's own trees. The top's registers on slice paths are balanced to the slice's
+insertion delay, so that the port budgets of section 7 hold in every
+context.
+
+``hclk`` enters on the north edge among the AHB-Lite pins and feeds a local
+tree for the registers and the hclk side of the crossing in the east part of
+the north header.
+
+5.2 Resets
+----------
+
+``rst_n`` asserts asynchronously and is released through the two-stage
+``l2p_reset_sync`` at the top. Its output resets the top's control flops and
+drives the ``rst_n`` port of every slice, which is synchronous. ``hresetn``
+is synchronous to ``hclk`` and resets the AHB-Lite slave directly, so an
+access in the first ``hclk`` cycle after it is taken. A second synchronizer
+gives its view in the ``clk`` domain, which clears the core's enable.
+Datapath flops carry no reset. The reset behaviour seen at the ports is
+specified in the interface specification, section 8.7.
+
+5.3 Modes
+---------
+
+The two modes are set as below.
+
+=========  ============  ============  ===========  =============
+Mode       ``clk``       ``hclk``      ``scan_en``  ``test_mode``
+=========  ============  ============  ===========  =============
+``func``   1176 ps       3000 ps       0            0
+``shift``  10 ns         10 ns         1            1
+=========  ============  ============  ===========  =============
+
+Clock gates are ``ICGx1`` behind ``l2p_clock_gate``, with the test enable on
+``scan_en``, so every register is clocked during shift.
+
+5.4 Scan chains
+---------------
+
+The chains are listed below. Each is stitched by location, is no longer than
+2,000 flops and holds flops of one clock only. At the top, chains enter on
+the north edge and leave on the south edge.
+
+============================  ======  =====  ======================
+Chains                        Count   Clock  Ports
+============================  ======  =====  ======================
+each slice                    4       clk    ``scan_in[3:0]``
+top, core                     3       clk    ``scan_in[18:16]``
+top, fabric                   1       hclk   ``scan_in[19]``
+total                         20
+============================  ======  =====  ======================
+
+The two flops of each reset synchronizer stay off the chains, since no ASAP7
+scan flop has an asynchronous reset, and no chain ends on a synchronizer's
+first stage.
+
+6 Floorplan
+===========
+
+6.1 Slice outline
+-----------------
+
+The slice is sized for 53% utilization counting cells and macros at their
+LEF size. The first estimate is below. It is recomputed from the scan
+netlist's area plus the expected tree, repair and hold buffers, and the 53%
+is judged on the routed slice.
+
+=====================================  ====================  ============
+Item                                   Derivation            Area (um2)
+=====================================  ====================  ============
+data SRAMs ``fakeram_256x128``         4 x 16.72 x 84.0      5,617.9
+tag SRAMs ``fakeram7_64x28``           4 x 14.63 x 6.0       351.1
+standard cells, first estimate         25,000 cells          3,600
+standard cells, scan netlist           measured: see runs/   measured
+total, first estimate                                        9,569
+core needed at 53%                     9,569 / 0.53          18,055
+core chosen, 118 x 154 um (1:1.3)      width sqrt(18,055 /   18,172
+                                       1.3), height 1.3 x
+                                       width, rounded up
+utilization of the chosen core         9,569 / 18,172        52.7%
+=====================================  ====================  ============
+
+Each 1,000 um2 of cells beyond the estimate adds 1,887 um2 of core, about
+6 um of width and 7 um of height. The flop estimate of section 4.2 alone
+comes to about 3,900 um2 of ``SDFHx1`` (0.3645 um2) at ``WALK_DEPTH`` 16,
+so the cell area is expected to exceed the first estimate.
+
+The slice outline equals its core. Every pin lies on the west edge in R0
+(the spine edge), on M4 and M6. Across the slice from the pin edge, the
+layout is as below.
+
+================================  ===========
+Band (west to east)               Width (um)
+================================  ===========
+pin registers                     10.0
+data way (MY), pins east          16.72
+channel with two tag SRAMs        18.63
+data way (R0), pins west          16.72
+gap                               2.0
+data way (MY), pins east          16.72
+channel with two tag SRAMs        18.63
+data way (R0), pins west          16.72
+edge                              1.86
+total                             118.0
+================================  ===========
+
+The data SRAMs stand along the north edge, 84 um tall. Each channel holds
+two tag SRAMs (14.63 um wide, with 2 um each side) and half of the compare,
+so every SRAM faces the logic that reads it. The south 70 um holds the walk
+queue, the parked records and the write-through logic, next to the pin edge.
+
+6.2 Slice pins
+--------------
+
+The pins of each slice edge are counted from the port list below.
+
+=====================================================  ======  ===========
+Group                                                  Pins    Half
+=====================================================  ======  ===========
+requests (``req_*``)                                   84      north
+directory (``dir_req_*``, ``dir_rsp_*``)               73      north
+line fetch (``ar_*``, ``fill_*``)                      185     north
+``clk``                                                1       middle
+responses (``rsp_*``)                                  50      south
+write-through (``wt_*``)                               82      south
+control and events                                     10      south
+``rst_n``, ``scan_en``, ``test_mode``, scan            11      south
+total on the spine edge                                496
+other edges                                            0
+=====================================================  ======  ===========
+
+The north half of the 154 um edge holds 342 pins and the south half 153. At a
+pitch of 0.2 um, alternating M4 and M6 (each layer at 0.4 um, more than eight
+M4 tracks), the north group takes 68.4 um of its 77 um.
+
+6.3 Top die
+-----------
+
+The die is sized from the slices, the spine and the north header. It has no
+utilization target, since it counts the slices as macros.
+
+==================================  ==================================  ===========
+Item                                Derivation                          Size (um)
+==================================  ==================================  ===========
+die width                           118 + 44 + 118                      280
+die height                          15 + 154 + 8 + 154                  331
+north header                        east-west tracks, see below         15
+spine                               SRAM column, logic strip, routing   44
+channel between north and south     plain, at most 10                   8
+directory SRAM column               5 x 42.0, centred on the die        210
+==================================  ==================================  ===========
+
+The spine holds the column of five ``fakeram_256x64`` (16.72 um wide, pins
+facing one logic strip of about 23 um) with 2 um on each side. The column
+spans y = 60.5 to 270.5 um, so the clock branch point at y = 158 um lies
+beside it, and the egress sits in the spine below it at the south edge. The
+spine's vertical routing over its width (M3 outside the column, M5 and M7
+everywhere) gives about 2,250 tracks. At most about 770 signals run along it
+at any height (requests 97, fill 139, four AR channels 192, four write-through
+channels 316, and credits), which is about a third.
+
+The hops between spine registers are below 165 um. Edge 1 stands at the
+centre, 165 um from the north edge register. A north slice's north-half pins
+lie within 150 um along the spine and 22 um across from the centre, and the
+north pair's responses reach the south edge in two hops of about 120 um.
+
+6.4 Top pins and header
+-----------------------
+
+The top's pins per edge, counted from the port list, are below. The north
+edge pins are ordered west to east as listed, with ``clk`` on the spine's
+centre line.
+
+=========================================================  ======  ======
+Group                                                      Pins    Edge
+=========================================================  ======  ======
+requests (``req_*``)                                       98      north
+AXI write (AW 71, W 147, B 12)                             230     north
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``,            24      north
+``scan_in[19:0]``
+AXI read (AR 71, R 141)                                    212     north
+AHB-Lite (``ahb_*`` 86, ``hclk``, ``hresetn``)             88      north
+responses (``rsp_*``)                                      50      south
+``scan_out[19:0]``                                         20      south
+east and west edges                                        0       n/a
+total                                                      722
+=========================================================  ======  ======
+
+The 652 north pins, at a pitch of 0.32 um on M5 and M7, span 209 um centred
+on ``clk``. About 137 of them lie over the spine, 271 over the west slice
+column and 243 over the east one. Each pin over a slice column reaches the
+spine through the header, and every such signal is counted as one east-west
+track. The header's horizontal layers give the tracks below, of which M2 is
+left to the cells.
+
+=========  ===========  ==========  ========
+Layer      Pitch (um)   Band (um)   Tracks
+=========  ===========  ==========  ========
+M4         0.048        15          312
+M6         0.064        15          234
+total                               546
+=========  ===========  ==========  ========
+
+The worst column needs 271 tracks, 50% of the 546, which leaves the other
+half for the first registers' local wiring and the grid. The header's area
+(280 x 15 um) holds the ingress and AXI registers, about 1,000 flops or 370
+um2, many times over, so its height is set by the tracks.
+
+6.5 Layers, grid and IR drop
+----------------------------
+
+Slices route on M1 to M6, with power pins on their M6 straps. The top routes
+signals on M1 to M7, over the slices on M7 only. M8 and M9 carry the chip
+grid, and the top's supply pins are its M9 straps. SLVT cells stay under 25%
+of each level, with RVT as the first Vt.
+
+The static IR-drop limit of 3% per rail is shared because the drops of the
+two levels add. The macro power estimates below set the first grid.
+
+=========================  ==========  =======  ==========  ===============
+Level                      Macro       Count    mW each     mW
+=========================  ==========  =======  ==========  ===============
+slice                      256x128     4        3.0         12.0
+slice                      64x28       4        0.8         3.2
+slice, all macros                                           15.2
+top                        256x64      5        2.0         10.0
+block, all macros                                           70.8
+cells, workload activity                                    measured: see
+                                                            runs/
+=========================  ==========  =======  ==========  ===============
+
+==========  =======  ===================  =====================
+Level       Share    Drop at 0.63 V       Macro current
+==========  =======  ===================  =====================
+slice       1%       6.3 mV               24 mA
+top         2%       12.6 mV              112 mA (whole block)
+==========  =======  ===================  =====================
+
+7 Slice port budgets
+====================
+
+7.1 Version 1
+-------------
+
+The slice constraint set gives every port one budget, counted from the mean
+clock arrival at the slice's registers, so that one set holds in all four
+placed contexts (two spine positions, two orientations). Version 1 is derived
+from the spine register beside the slice. Its terms at SS are below.
+
+=======================================  =========  ==========
+Term                                     Input      Output
+=======================================  =========  ==========
+spine register clock-to-output           90 ps      n/a
+(``SDFHx1``)
+wire, at most about 165 um, buffered     165 ps     165 ps
+at about 1 ps/um
+5% derate on cells and wire              13 ps      10 ps
+clock skew, spine against slice          30 ps      30 ps
+registers
+spine register setup                     n/a        40 ps
+external total                           298 ps     245 ps
+budget                                   400 ps     400 ps
+margin                                   102 ps     155 ps
+left inside the slice                    741 ps     741 ps
+(1176 ps less 35 ps and the budget)
+=======================================  =========  ==========
+
+Every slice port is registered inside the slice, so 741 ps covers a buffer
+and the wire to the first or from the last register with a wide margin.
+
+The minimum budgets cover hold. At FF the spine register's clock-to-output is
+about 35 ps and the shortest wire adds almost nothing, which with 15 ps of
+early skew gives an input that changes no sooner than 20 ps after the clock.
+The spine register's hold time is covered by its own wire, so outputs need
+only a non-negative delay.
+
+=====================  ==========  ==========
+Port direction         ``-max``    ``-min``
+=====================  ==========  ==========
+every slice input      400 ps      20 ps
+every slice output     400 ps      0 ps
+=====================  ==========  ==========
+
+7.2 Version 2
+-------------
+
+The budgets are revised exactly once, from flat timing with extracted
+parasitics of the top and all four slice instances. Both versions are kept
+with the slice constraint set.
+
+=====================================  ==========================  ==========================
+Port group                             Version 1 (max / min)       Version 2 (max / min)
+=====================================  ==========================  ==========================
+inputs ``req_*``                       400 / 20 ps                 measured: see runs/
+inputs ``dir_rsp_*``, ``fill_*``       400 / 20 ps                 measured: see runs/
+inputs ``wt_done_*``, credits,         400 / 20 ps                 measured: see runs/
+``inval_*``
+outputs ``rsp_*``                      400 / 0 ps                  measured: see runs/
+outputs ``dir_req_*``, ``ar_*``,       400 / 0 ps                  measured: see runs/
+``wt_*``
+outputs credits, ``inval_busy``,       400 / 0 ps                  measured: see runs/
+``idle``, ``evt_*``
+=====================================  ==========================  ==========================
+
+8 Cell counts
+=============
+
+The cell counts are tracked below against the plan.
+
+============  ===============  =====================
+Level         Estimate         First synthesis
+============  ===============  =====================
+slice         25,000           measured: see runs/
+top (own)     17,000           measured: see runs/
+block         117,000          measured: see runs/
+============  ===============  =====================
+
+9 Verification
+==============
+
+The walk protocol and the slice pipeline are model-checked at the smallest
+size at which requests collide: one set with more lines than ways, two
+requests to one line, an update and a write-through in flight, interleaved R
+beats, and a fill's tag clear against a pending write-back. The self-checking
+top-level testbench is written from the interface specification. Its runs
+include a sustained workload that measures the hit latency and throughput
+and gives the activity for power.
