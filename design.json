@@ -57,8 +57,8 @@
       "+test=rst_core",
       "+test=rst_fabric",
       "+test=errors",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=sets",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

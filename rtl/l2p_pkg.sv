@@ -52,7 +52,7 @@ package l2p_pkg;
 
   // ---- scan -----------------------------------------------------------------
   localparam int SLICE_CHAINS  = 4;
-  localparam int TOP_CHAINS    = 20;
+  localparam int TOP_CHAINS    = 22;
 
   // ---- AHB register map -----------------------------------------------------
   localparam logic [11:0] REG_DIR_BASE      = 12'h000;

@@ -12,8 +12,8 @@ module l2p_top
   // ---- test ---------------------------------------------------------------
   input  logic                 scan_en,
   input  logic                 test_mode,
-  input  logic [19:0]          scan_in,
-  output logic [19:0]          scan_out,
+  input  logic [21:0]          scan_in,
+  output logic [21:0]          scan_out,
 
   // ---- north requests -----------------------------------------------------
   input  logic                 req_valid,
@@ -88,9 +88,67 @@ module l2p_top
     .reset_out_n (core_rst_n)
   );
 
+  // ---- south edge port gate ---------------------------------------------------
+  // rsp_valid is gated by a synchronizer of its own beside the egress, so the
+  // gate does not wait for the north synchronizer's output to cross the die.
+  logic south_rst_n;
+
+  l2p_reset_sync u_reset_sync_south (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (south_rst_n)
+  );
+
+  // ---- reset registers near each slice and unit ----------------------------
+  // Each slice and each large unit has its own reset register, kept apart in
+  // synthesis, so that no single reset tree spans the die. They release one
+  // cycle after the synchronizer, all in the same cycle.
+  logic [3:0] slice_rst_n;
+  logic       ingress_rst_n;
+  logic       egress_rst_n;
+  logic       dir_rst_n;
+  logic       axi_rst_n;
+  logic       control_rst_n;
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+    logic value;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      value <= core_rst_n;
+    end
+
+    assign slice_rst_n[s] = value;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ingress_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    egress_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    dir_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    axi_rst_n <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_rst_n <= core_rst_n;
+  end
+
   // ---- handshake outputs gated by the core reset ---------------------------
   // The synchronizer asserts at once, so these fall in the cycle in which rst_n
-  // falls, before the registers behind them clear at the next edge.
+  // falls, ahead of the units' own reset registers.
   logic ingress_ready;
   logic egress_valid;
   logic axi_arvalid;
@@ -100,7 +158,7 @@ module l2p_top
   logic axi_bready;
 
   assign req_ready     = ingress_ready && core_rst_n;
-  assign rsp_valid     = egress_valid && core_rst_n;
+  assign rsp_valid     = egress_valid && south_rst_n;
   assign m_axi_arvalid = axi_arvalid && core_rst_n;
   assign m_axi_rready  = axi_rready && core_rst_n;
   assign m_axi_awvalid = axi_awvalid && core_rst_n;
@@ -160,7 +218,7 @@ module l2p_top
   // ==========================================================================
   l2p_slice u_slice_nw (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:0]),
@@ -211,7 +269,7 @@ module l2p_top
 
   l2p_slice u_slice_ne (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:4]),
@@ -262,7 +320,7 @@ module l2p_top
 
   l2p_slice u_slice_sw (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[11:8]),
@@ -313,7 +371,7 @@ module l2p_top
 
   l2p_slice u_slice_se (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[15:12]),
@@ -363,7 +421,7 @@ module l2p_top
   );
 
   // Top-level chains are stitched by the flow
-  assign scan_out[19:16] = 4'b0;
+  assign scan_out[21:16] = 6'b0;
 
   // ==========================================================================
   // Spine registers beside each slice
@@ -399,7 +457,7 @@ module l2p_top
   for (genvar s = 0; s < 4; s++) begin : g_port
     l2p_slice_port u_port (
       .clk                   (clk),
-      .rst_n                 (core_rst_n),
+      .rst_n                 (slice_rst_n[s]),
       .slice_rsp_valid       (slice_rsp_valid[s]),
       .slice_rsp_data        (slice_rsp_data[s]),
       .slice_dir_req_valid   (slice_dir_req_valid[s]),
@@ -469,7 +527,7 @@ module l2p_top
     .MALFORMED_DEPTH (MALFORMED_DEPTH)
   ) u_ingress (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (ingress_rst_n),
     .accept_enable    (accept_enable),
     .req_valid        (req_valid),
     .req_ready        (ingress_ready),
@@ -493,7 +551,7 @@ module l2p_top
     .MALFORMED_DEPTH (MALFORMED_DEPTH)
   ) u_egress (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (egress_rst_n),
     .scan_en          (scan_en),
     .slice_valid      (port_rsp_valid),
     .slice_data       (port_rsp_data),
@@ -522,7 +580,7 @@ module l2p_top
 
   l2p_dir_cache u_dir_cache (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (dir_rst_n),
     .scan_en         (scan_en),
     .req_valid       (port_dir_req_valid),
     .req_id          (port_dir_req_id),
@@ -557,7 +615,7 @@ module l2p_top
   // ==========================================================================
   l2p_axi_master u_axi_master (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (axi_rst_n),
     .scan_en        (scan_en),
     .ar_valid       (port_ar_valid),
     .ar_id          (port_ar_id),
@@ -668,7 +726,7 @@ module l2p_top
   // ==========================================================================
   l2p_control u_control (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (control_rst_n),
     .scan_en              (scan_en),
     .hresetn              (hresetn),
     .hold_dir_base        (hold_dir_base),
@@ -708,6 +766,6 @@ module l2p_top
   // Byte and halfword writes are taken as word writes. The top's own scan
   // inputs reach their chains only when the flow stitches them.
   logic unused_inputs;
-  assign unused_inputs = ^{ahb_size, scan_in[19:16]};
+  assign unused_inputs = ^{ahb_size, scan_in[21:16]};
 
 endmodule

@@ -6,8 +6,9 @@ package l2p_host_memory;
   // ---- address map --------------------------------------------------------
   // Directories sit below 2^46, host segments in [2^46, 2^47) and the flash
   // window at 2^47 and above, so every address decodes to one owner.
-  // Table t of namespace ns has DIR_BASE = dir_region + t*'h400 + ns*'h40,
-  // a 4 MB region of 2^20 pointers.
+  // Table t of namespace ns has DIR_BASE = dir_region + t*'h4000 + ns*'h40,
+  // a 4 MB region of 2^20 pointers. Tables 0, 1 and 2 differ in one base bit.
+  localparam logic [31:0] TABLE_STRIDE = 32'h4000;
   localparam int TABLES = 4;
 
   logic [31:0]     dir_region   = 32'h0000_1000;
@@ -49,7 +50,7 @@ package l2p_host_memory;
 
   // ---- directory tables -----------------------------------------------------
   function automatic logic [31:0] dir_base_of(int table_id, logic [3:0] ns);
-    return dir_region + 32'(table_id) * 32'h400 + {22'd0, ns, 6'd0};
+    return dir_region + 32'(table_id) * TABLE_STRIDE + {22'd0, ns, 6'd0};
   endfunction
 
   // Segment pointer: [31] present, [30] flash, [29:0] base. The base holds
@@ -91,9 +92,9 @@ package l2p_host_memory;
     if (address[47:46] != 2'b00)
       return 0;
     offset = address[47:16] - dir_region;
-    if (address[47:16] < dir_region || offset >= 32'(TABLES) * 32'h400)
+    if (address[47:16] < dir_region || offset >= 32'(TABLES) * TABLE_STRIDE || offset % TABLE_STRIDE >= 32'h400)
       return 0;
-    table_id = int'(offset / 32'h400);
+    table_id = int'(offset / TABLE_STRIDE);
     ns       = offset[9:6];
     segment  = {offset[5:0], address[15:2]};
     return 1;

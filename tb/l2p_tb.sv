@@ -126,7 +126,7 @@ module l2p_tb;
   logic         ahb_readyout;
   logic [31:0]  ahb_rdata;
   logic         ahb_resp;
-  logic [19:0]  scan_out;
+  logic [21:0]  scan_out;
 
   l2p_top dut (
     .clk           (clk),
@@ -135,7 +135,7 @@ module l2p_tb;
     .hresetn       (hresetn),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (20'd0),
+    .scan_in       (22'd0),
     .scan_out      (scan_out),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -849,6 +849,7 @@ module l2p_tb;
       "rst_fabric": test_rst_fabric();
       "errors":     test_errors();
       "random":     test_random();
+      "sets":       test_sets();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

@@ -156,7 +156,8 @@
     $display("FIGURE hit_latency_cycles %0d", worst_all);
     wait_quiet();
 
-    // sustained hits with rsp_ready high
+    // sustained hits with rsp_ready high; the power window runs from here to the end of the mixed traffic
+    $display("FIGURE power_from_ns %0d", longint'($realtime));
     for (int i = 0; i < 600; i++) begin
       pick = int'($urandom % hot_line.size());
       item = make_item(2'd0, hot_ns[pick], hot_line[pick], 4'($urandom));
@@ -182,6 +183,7 @@
     valid_pct          = 90;
     traffic(4000, 70, 28);
     wait_quiet();
+    $display("FIGURE power_to_ns %0d", longint'($realtime));
   endtask
 
   // ==========================================================================
@@ -265,6 +267,22 @@
     end
     wait_quiet();
 
+    // AR, AW and W held off for long stretches, so that the spine queues run full
+    phase("address backpressure");
+    for (int i = 0; i < 60; i++) begin
+      ns = 4'($urandom % 4);
+      pool_add(ns, fresh_line(ns, 2'(i), 6'($urandom), KIND_HOST));
+    end
+    u_axi.ar_ready_pct     = 4;
+    u_axi.aw_ready_pct     = 4;
+    u_axi.w_ready_pct      = 6;
+    u_axi.read_latency_min = 5;
+    u_axi.read_latency_max = 40;
+    traffic(250, 40, 60);
+    wait_quiet();
+    pool_ns.delete();
+    pool_line.delete();
+
     // seven lines in each of three sets of every slice
     phase("set thrashing");
     for (int s = 0; s < 4; s++)
@@ -317,6 +335,23 @@
       idle(10);
       request_wait(2'd0, ns, line, entry, 1, id);
       expect_result(id, ST_HIT, old_value, "lookup after a refused update");
+    end
+
+    // flash-resident and host lines sharing a set, in every way position
+    phase("flash and host lines in one set");
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [30:0] mixed[$];
+      ns    = 4'($urandom);
+      slice = 2'(trial);
+      set   = 6'(fresh_set(slice));
+      mixed.delete();
+      for (int i = 0; i < 4; i++) begin
+        mixed.push_back(fresh_line(ns, slice, set, ((i + trial / 4) % 2) ? KIND_FLASH : KIND_HOST));
+        request_wait(2'd0, ns, mixed[i], 4'($urandom), 0, id);
+      end
+      for (int i = 0; i < 4; i++)
+        void'(send_request(2'd1, ns, mixed[i], 4'($urandom), 1));
+      wait_quiet();
     end
 
     // update hit on a host line whose pointer left the directory cache (design review R1)
@@ -382,6 +417,13 @@
       rsp_hold = 0;
       wait_quiet();
     end
+
+    // responses drained slowly, so that every egress queue runs full at every position
+    phase("slow response drain");
+    rsp_ready_pct = 15;
+    traffic(600, 80, 20);
+    wait_quiet();
+    rsp_ready_pct = 100;
 
     // B latency of 300 cycles under many updates (design review, fixed plan, case 3)
     phase("slow B");
@@ -488,6 +530,39 @@
         void'(send_request(2'd0, ns, sets[k][trial % 4], entry[k], 1));
       wait_quiet();
     end
+
+    // updates and lookups of one entry while a burst of 16 fill beats holds the slice's write bus
+    phase("updates under a fill burst");
+    u_axi.interleave = 0;
+    u_axi.r_gap_pct  = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [30:0] target;
+      logic [30:0] burst[4];
+      ns     = 4'($urandom);
+      slice  = 2'(trial);
+      target = fresh_line(ns, slice, 6'(fresh_set(slice)), KIND_HOST);
+      request_wait(2'd0, ns, target, 4'($urandom), 0, id);
+      u_axi.hold_lines = 1;
+      for (int k = 0; k < 4; k++) begin
+        burst[k] = fresh_line(ns, slice, 6'(fresh_set(slice)), KIND_HOST);
+        void'(send_request(2'd0, ns, burst[k], 4'($urandom), 0));
+      end
+      for (int k = 0; k < 4; k++)
+        wait_held(line_key(table_of_ns[ns], ns, burst[k]), "fill burst");
+      u_axi.hold_lines = 0;
+      @(posedge clk);
+      for (int k = 0; k < 4; k++)
+        void'(u_axi.release_line(line_key(table_of_ns[ns], ns, burst[k]), 2 + trial % 3));
+      for (int k = 0; k < 6; k++) begin
+        entry[0] = 4'($urandom % 3);
+        void'(send_request(2'd1, ns, target, entry[0], 0));
+        void'(send_request(2'd0, ns, target, entry[0], 0));
+      end
+      wait_quiet();
+      for (int e = 0; e < 3; e++)
+        void'(send_request(2'd0, ns, target, 4'(e), 1));
+      wait_quiet();
+    end
     check_host_copy();
   endtask
 
@@ -500,15 +575,24 @@
     logic [3:0]  ns_of[$];
     logic [30:0] lines[$];
     logic [3:0]  ns;
+    bit          dir_set_used[int unsigned];
+    int unsigned id;
 
     latency_bound = 20000;
     ns_a = 4'($urandom);
     ns_b = ns_a + 4'd1 + 4'($urandom % 15);
+    // every line in its own directory set, so that no pointer pair is replaced
     for (int i = 0; i < 48; i++) begin
+      logic [30:0] line;
       ns = (i % 2) ? ns_b : ns_a;
       ns_of.push_back(ns);
-      lines.push_back(fresh_line(ns, 2'(i), 6'(fresh_set(2'(i))),
-                                 (i % 5 == 4) ? KIND_FLASH : KIND_HOST));
+      line = fresh_line(ns, 2'(i), 6'(fresh_set(2'(i))), (i % 5 == 4) ? KIND_FLASH : KIND_HOST);
+      while (dir_set_used.exists(dir_set_of(ns, line[30:11])))
+        line = line_for(ns, find_segment(ns, (i % 5 == 4) ? KIND_FLASH : KIND_HOST), slice_of(ns, line),
+                        set_of(ns, line), 3'($urandom));
+      dir_set_used[dir_set_of(ns, line[30:11])] = 1;
+      used_line[order_key(ns, line)] = 1;
+      lines.push_back(line);
     end
     foreach (lines[i])
       void'(send_request(2'd0, ns_of[i], lines[i], 4'($urandom), 0));
@@ -553,6 +637,100 @@
     foreach (lines[i])
       void'(send_request(2'($urandom % 2), ns_of[i], lines[i], 4'($urandom), 1));
     wait_quiet();
+
+    // four pointer pairs in one directory set after the invalidation stay cached
+    phase("directory set holds four pairs");
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [19:0]     segments[$];
+      logic [19:0]     segment;
+      longint unsigned quad;
+      int unsigned     reads_before[4];
+      ns = 4'($urandom);
+      segments.delete();
+      segment = find_segment(ns, KIND_HOST);
+      segments.push_back(segment);
+      while (segments.size() < 4) begin
+        logic [19:0] other;
+        bit          distinct;
+        other    = {11'($urandom), segment[8:1], 1'($urandom)};
+        distinct = (kind_of(ns, other) == KIND_HOST);
+        foreach (segments[k])
+          if (segments[k][19:9] == other[19:9])
+            distinct = 0;
+        if (distinct)
+          segments.push_back(other);
+      end
+      invalidate(0, 0);
+      foreach (segments[k]) begin
+        logic [30:0] line;
+        line = line_for(ns, segments[k], 2'($urandom), 6'($urandom), 3'($urandom));
+        used_line[order_key(ns, line)] = 1;
+        request_wait(2'd0, ns, line, 4'($urandom), 0, id);
+      end
+      foreach (segments[k])
+        reads_before[k] = u_axi.dir_reads_of(quad_key(table_of_ns[ns], ns, segments[k][19:2]));
+      foreach (segments[k]) begin
+        logic [30:0] line;
+        line = line_for(ns, segments[k], 2'($urandom), 6'($urandom), 3'($urandom));
+        if (!used_line.exists(order_key(ns, line))) begin
+          used_line[order_key(ns, line)] = 1;
+          request_wait(2'd0, ns, line, 4'($urandom), 0, id);
+        end
+      end
+      foreach (segments[k])
+        if (u_axi.dir_reads_of(quad_key(table_of_ns[ns], ns, segments[k][19:2])) != reads_before[k])
+          fail($sformatf("pointer pair of segment %05h fetched again with four pairs in its directory set",
+                         segments[k]));
+    end
+
+    // a base that changes in one bit invalidates (tables 0, 1 and 2 differ in one bit)
+    phase("one-bit base change");
+    for (int trial = 1; trial < 3; trial++) begin
+      int index;
+      ns = 4'($urandom);
+      foreach (lines[i])
+        if (i < 12)
+          void'(send_request(2'd0, ns, lines[i], 4'($urandom), 0));
+      wait_quiet();
+      index = invalidation_start(0, 0);
+      use_table(ns, trial);
+      reg_write(12'(4 * ns), dir_base_of(trial, ns));
+      wait_status_idle("one-bit base change");
+      invalidation_done(index);
+      settle_tables();
+      foreach (lines[i])
+        if (i < 12)
+          void'(send_request(2'd0, ns, lines[i], 4'($urandom), 0));
+      wait_quiet();
+      index = invalidation_start(0, 0);
+      use_table(ns, 0);
+      reg_write(12'(4 * ns), dir_base_of(0, ns));
+      wait_status_idle("base restored");
+      invalidation_done(index);
+      settle_tables();
+    end
+
+    // a flash base that changes in one bit invalidates the flash-resident lines
+    phase("flash base change");
+    for (int trial = 0; trial < 2; trial++) begin
+      int          index;
+      logic [30:0] flash_lines[$];
+      logic [3:0]  flash_ns[$];
+      for (int i = 0; i < 12; i++) begin
+        flash_ns.push_back(4'(i % 4));
+        flash_lines.push_back(fresh_line(4'(i % 4), 2'(i), 6'($urandom), KIND_FLASH));
+        void'(send_request(2'd0, flash_ns[i], flash_lines[i], 4'($urandom), 0));
+      end
+      wait_quiet();
+      index      = invalidation_start(0, 0);
+      flash_base = flash_base ^ 31'h0000_4000;
+      reg_write(REG_FLASH_ADDRESS, {1'b0, flash_base});
+      wait_status_idle("flash base change");
+      invalidation_done(index);
+      foreach (flash_lines[i])
+        void'(send_request(2'd0, flash_ns[i], flash_lines[i], 4'($urandom), 0));
+      wait_quiet();
+    end
 
     // in mid-traffic
     phase("invalidation in mid-traffic");
@@ -954,6 +1132,98 @@
     wait_quiet();
     check_counters("after random errors");
     invalidate(0, 0);
+  endtask
+
+  // ==========================================================================
+  // sets: every set of every slice, flash and host lines in every way
+  // ==========================================================================
+  task automatic test_sets();
+    logic [19:0]  host_segment[4];
+    logic [19:0]  flash_segment[4];
+    logic [30:0]  lines[4][64][5];
+    logic [3:0]   ns;
+    int unsigned  id;
+
+    latency_bound          = 20000;
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 24;
+    u_axi.interleave       = 1;
+    for (int n = 0; n < 4; n++) begin
+      host_segment[n]  = find_segment(4'(n), KIND_HOST);
+      flash_segment[n] = find_segment(4'(n), KIND_FLASH);
+    end
+    for (int round = 0; round < 2; round++) begin
+      phase($sformatf("every set, round %0d", round));
+      if (round == 1)
+        invalidate(0, 0);
+
+      // four lines a set, flash and host alternating, in the other order in the second round.
+      // The lines of one set are fetched one after another, so that a pseudo-LRU victim
+      // choice fills the four ways of the empty set.
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 64; k++) begin
+          ns = 4'(k % 4);
+          for (int i = 0; i < 5; i++)
+            lines[s][k][i] = line_for(ns, (i < 4 && (i + round) % 2 == 1) ? flash_segment[ns] : host_segment[ns],
+                                      2'(s), 6'(k), 3'(i / 2 + 3 * round));
+        end
+      for (int i = 0; i < 4; i++) begin
+        for (int s = 0; s < 4; s++)
+          for (int k = 0; k < 64; k++) begin
+            while (drive_queue.size() >= 8)
+              @(posedge clk);
+            void'(send_request(2'd0, 4'(k % 4), lines[s][k][i], 4'($urandom), 0));
+          end
+        wait_quiet(5);
+      end
+
+      // every line resident: updates hit, refused on flash lines
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 64; k++)
+          for (int i = 0; i < 4; i++) begin
+            while (drive_queue.size() >= 8)
+              @(posedge clk);
+            void'(send_request(2'd1, 4'(k % 4), lines[s][k][i], 4'($urandom), 1));
+          end
+      wait_quiet();
+
+      // the most recently used line survives a fifth fill of its set
+      if (round == 1)
+        break;
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 64; k++) begin
+          while (drive_queue.size() >= 8)
+            @(posedge clk);
+          void'(send_request(2'd0, 4'(k % 4), lines[s][k][3], 4'($urandom), 1));
+        end
+      wait_quiet();
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 64; k++) begin
+          while (drive_queue.size() >= 8)
+            @(posedge clk);
+          void'(send_request(2'd0, 4'(k % 4), lines[s][k][4], 4'($urandom), 0));
+        end
+      wait_quiet();
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 64; k++) begin
+          while (drive_queue.size() >= 8)
+            @(posedge clk);
+          void'(send_request(2'($urandom % 2), 4'(k % 4), lines[s][k][3], 4'($urandom), 1));
+        end
+      wait_quiet();
+    end
+
+    // responses drained slowly from every slice
+    phase("slow drain of every slice");
+    rsp_ready_pct = 10;
+    for (int i = 0; i < 300; i++) begin
+      while (drive_queue.size() >= 8)
+        @(posedge clk);
+      void'(send_request(2'd0, 4'((i / 4) % 4), lines[i % 4][(i / 4) % 64][3], 4'($urandom), 1));
+    end
+    wait_quiet();
+    rsp_ready_pct = 100;
+    check_host_copy();
   endtask
 
   // ==========================================================================

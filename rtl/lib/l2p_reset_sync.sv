@@ -12,6 +12,9 @@ module l2p_reset_sync (
 
   // Asserts at once and releases on the second clk edge. These two flops stay
   // off the scan chains, since no ASAP7 scan flop has an asynchronous reset.
+  // The keep stops synthesis from merging two synchronizers of one reset, which
+  // are placed apart on purpose.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       reset_stage1 <= 1'b0;

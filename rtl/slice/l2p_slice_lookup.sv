@@ -474,7 +474,6 @@ module l2p_slice_lookup
   assign forward_way = s4_way;
 
   assign current_word  = forward_hit ? forward_data : s4_word;
-  assign current_entry = current_word[32*s4_index[1:0] +: 32];
   assign refused       = s4_valid && s4_update && !s4_answer && s4_flash[s4_way];
   assign writes        = s4_valid && s4_update && !s4_answer && !s4_flash[s4_way];
 
@@ -490,9 +489,15 @@ module l2p_slice_lookup
     end
   end
 
+  // Lanes are selected with constant slices. A variable part-select write
+  // becomes a shift by a negative amount in the netlist that Yosys writes,
+  // which simulators read as out of range.
   always_comb begin
-    merged_word = current_word;
-    merged_word[32*s4_index[1:0] +: 32] = s4_page;
+    current_entry = '0;
+    for (int k = 0; k < 4; k++) begin
+      current_entry = current_entry | (current_word[32*k +: 32] & {32{s4_index[1:0] == 2'(k)}});
+      merged_word[32*k +: 32] = (s4_index[1:0] == 2'(k)) ? s4_page : current_word[32*k +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -62,7 +62,8 @@ module l2p_slice_writeback
   } source_t;
 
   // A place holds its word from push to pop in a circular order. The write
-  // flag lives apart, since a fill's first beat clears it in place.
+  // flag lives apart, since a fill's first beat clears it in place. The head
+  // pointer is one-hot because it selects the 128-bit write-back word.
   localparam int SOURCE_WIDTH = $bits(source_t);
 
   logic [DEPTH-1:0]        valid;
@@ -74,7 +75,7 @@ module l2p_slice_writeback
   logic [DEPTH-1:0]        way_here;
   logic [DEPTH-1:0]        replay_here;
   logic [ENTRY_BITS-1:0]   entry_here [DEPTH];
-  logic [1:0]       head;
+  logic [DEPTH-1:0] head;
   logic [1:0]       tail;
 
   logic             last_valid;
@@ -96,7 +97,7 @@ module l2p_slice_writeback
     source_t      held_source;
     logic [127:0] held_data;
 
-    assign at_head[i] = (head == 2'(i));
+    assign at_head[i] = head[i];
     assign at_tail[i] = (tail == 2'(i));
 
     l2p_clock_gate u_gate (
@@ -148,7 +149,7 @@ module l2p_slice_writeback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      head  <= '0;
+      head  <= DEPTH'(1);
       tail  <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
@@ -162,7 +163,7 @@ module l2p_slice_writeback
         tail <= step(tail);
       end
       if (pop) begin
-        head <= step(head);
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
     end
   end
@@ -248,7 +249,7 @@ module l2p_slice_writeback
     chosen = '0;
     for (int age = 0; age < DEPTH; age++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (matching[i] && (head == 2'((i + DEPTH - age) % DEPTH))) begin
+        if (matching[i] && head[(i + DEPTH - age) % DEPTH]) begin
           chosen = '0;
           chosen[i] = 1'b1;
         end

@@ -127,21 +127,39 @@ module l2p_axi_master
   // ==========================================================================
   // AR from the slices and the directory
   // ==========================================================================
-  // The output register reloads in the cycle that ARREADY takes its content, so
-  // an address is never presented twice.
-  logic [4:0]  ar_request;
-  logic [4:0]  ar_grant;
-  logic        ar_load;
-  logic        ar_take;
-  logic [7:0]  ar_next_id;
-  logic [43:0] ar_next_beat;
-  logic        ar_next_line;
-  logic        ar_line_q;
-  logic [43:0] ar_beat_q;
+  // The arbiter fills a two-entry stage beside the output register. ARREADY
+  // then only moves the stage head into the output register, which reloads in
+  // the cycle that ARREADY takes its content, so an address is never presented
+  // twice.
+  localparam int AR_STAGE_BITS = 8 + 44 + 1;
+  localparam int WT_STAGE_BITS = 2 + 46 + 32;
 
-  assign ar_request = {dir_ar_valid, ~ar_queue_empty};
-  assign ar_load    = !m_axi_arvalid || m_axi_arready;
-  assign ar_take    = ar_load && (ar_request != 5'b0);
+  logic [4:0]               ar_request;
+  logic [4:0]               ar_grant;
+  logic                     ar_room;
+  logic                     ar_push;
+  logic                     ar_pop;
+  logic                     ar_load;
+  logic [1:0]               ar_count;
+  logic [1:0]               ar_count_next;
+  logic                     ar_stage_empty;
+  logic [AR_STAGE_BITS-1:0] ar_stage_head;
+  logic [7:0]               ar_next_id;
+  logic [43:0]              ar_next_beat;
+  logic                     ar_next_line;
+  logic                     ar_line_q;
+  logic [43:0]              ar_beat_q;
+
+  // The winner waits in a select register at the die centre, so that the
+  // round-robin and the word select stay local and only registers cross the
+  // spine to the stage.
+  logic                     ar_select_valid;
+  logic [AR_STAGE_BITS-1:0] ar_select;
+  logic                     ar_select_load;
+
+  assign ar_request     = {dir_ar_valid, ~ar_queue_empty};
+  assign ar_push        = ar_room && ar_select_valid;
+  assign ar_select_load = !ar_select_valid || ar_push;
 
   l2p_rr_arbiter #(
     .COUNT (5)
@@ -149,12 +167,12 @@ module l2p_axi_master
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ar_request),
-    .advance (ar_load),
+    .advance (ar_select_load),
     .grant   (ar_grant)
   );
 
-  assign ar_queue_pop = ar_grant[3:0] & {4{ar_load}};
-  assign dir_ar_pop   = ar_grant[4] && ar_load;
+  assign ar_queue_pop = ar_grant[3:0] & {4{ar_select_load}};
+  assign dir_ar_pop   = ar_grant[4] && ar_select_load;
 
   logic [1:0]         ar_slice;
   logic [AR_BITS-1:0] ar_head;
@@ -175,17 +193,60 @@ module l2p_axi_master
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ar_select_valid <= 1'b0;
+    end else if (ar_select_load) begin
+      ar_select_valid <= (ar_request != 5'b0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_select_load) begin
+      ar_select <= {ar_next_id, ar_next_beat, ar_next_line};
+    end
+  end
+
+  l2p_fifo #(
+    .WIDTH (AR_STAGE_BITS),
+    .DEPTH (2)
+  ) u_ar_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (ar_push),
+    .push_data (ar_select),
+    .pop       (ar_pop),
+    .empty     (ar_stage_empty),
+    .head_data (ar_stage_head)
+  );
+
+  assign ar_load       = !m_axi_arvalid || m_axi_arready;
+  assign ar_pop        = ar_load && !ar_stage_empty;
+  assign ar_count_next = ar_count + {1'b0, ar_push} - {1'b0, ar_pop};
+
+  // Room for one more next cycle, written out by count so that ARREADY
+  // passes through as few cells as possible
+  logic ar_room_next;
+
+  assign ar_room_next = (ar_count == 2'd0) || ((ar_count == 2'd1) && !(ar_push && !ar_pop))
+                        || ((ar_count == 2'd2) && ar_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_count      <= 2'd0;
+      ar_room       <= 1'b0;
       m_axi_arvalid <= 1'b0;
-    end else if (ar_load) begin
-      m_axi_arvalid <= ar_take;
+    end else begin
+      ar_count <= ar_count_next;
+      ar_room  <= ar_room_next;
+      if (ar_load) begin
+        m_axi_arvalid <= !ar_stage_empty;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      m_axi_arid <= ar_next_id;
-      ar_beat_q  <= ar_next_beat;
-      ar_line_q  <= ar_next_line;
+      {m_axi_arid, ar_beat_q, ar_line_q} <= ar_stage_head;
     end
   end
 
@@ -197,21 +258,27 @@ module l2p_axi_master
   // ==========================================================================
   // AW and W, one AWID for each slice
   // ==========================================================================
-  logic [3:0]  wt_grant;
-  logic        aw_free;
-  logic        w_free;
-  logic        wt_load;
-  logic        wt_take;
-  logic [1:0]  wt_slice;
-  logic [45:0] wt_next_word;
-  logic [31:0] wt_next_data;
-  logic [45:0] aw_word_q;
-  logic [31:0] w_data_q;
+  // Same arrangement as AR. AW and W load together, when both are free.
+  logic [3:0]               wt_grant;
+  logic                     wt_room;
+  logic                     wt_push;
+  logic                     wt_pop;
+  logic                     aw_free;
+  logic                     w_free;
+  logic                     wt_load;
+  logic [1:0]               wt_count;
+  logic [1:0]               wt_count_next;
+  logic                     wt_stage_empty;
+  logic [WT_STAGE_BITS-1:0] wt_stage_head;
+  logic [1:0]               wt_slice;
+  logic [WT_BITS-1:0]       wt_head;
+  logic [1:0]               aw_slice;
+  logic [45:0]              aw_word;
+  logic [31:0]              w_data;
+  logic [45:0]              aw_word_q;
+  logic [31:0]              w_data_q;
 
-  assign aw_free = !m_axi_awvalid || m_axi_awready;
-  assign w_free  = !m_axi_wvalid || m_axi_wready;
-  assign wt_load = aw_free && w_free;
-  assign wt_take = wt_load && (wt_queue_empty != 4'hF);
+  assign wt_push = wt_room && (wt_queue_empty != 4'hF);
 
   l2p_rr_arbiter #(
     .COUNT (4)
@@ -219,35 +286,64 @@ module l2p_axi_master
     .clk     (clk),
     .rst_n   (rst_n),
     .request (~wt_queue_empty),
-    .advance (wt_load),
+    .advance (wt_room),
     .grant   (wt_grant)
   );
 
-  assign wt_queue_pop = wt_grant & {4{wt_load}};
+  assign wt_queue_pop = wt_grant & {4{wt_room}};
 
   always_comb begin
-    wt_slice     = '0;
-    wt_next_word = '0;
-    wt_next_data = '0;
+    wt_slice = '0;
     for (int s = 0; s < 4; s++) begin
       if (wt_grant[s]) begin
-        wt_slice                     = 2'(s);
-        {wt_next_word, wt_next_data} = wt_queue_head[s];
+        wt_slice = 2'(s);
       end
     end
   end
 
+  assign wt_head = wt_queue_head[wt_slice];
+
+  l2p_fifo #(
+    .WIDTH (WT_STAGE_BITS),
+    .DEPTH (2)
+  ) u_wt_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (wt_push),
+    .push_data ({wt_slice, wt_head}),
+    .pop       (wt_pop),
+    .empty     (wt_stage_empty),
+    .head_data (wt_stage_head)
+  );
+
+  assign aw_free       = !m_axi_awvalid || m_axi_awready;
+  assign w_free        = !m_axi_wvalid || m_axi_wready;
+  assign wt_load       = aw_free && w_free;
+  assign wt_pop        = wt_load && !wt_stage_empty;
+  assign wt_count_next = wt_count + {1'b0, wt_push} - {1'b0, wt_pop};
+
+  logic wt_room_next;
+
+  assign wt_room_next = (wt_count == 2'd0) || ((wt_count == 2'd1) && !(wt_push && !wt_pop))
+                        || ((wt_count == 2'd2) && wt_pop);
+  assign {aw_slice, aw_word, w_data} = wt_stage_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wt_count      <= 2'd0;
+      wt_room       <= 1'b0;
       m_axi_awvalid <= 1'b0;
       m_axi_wvalid  <= 1'b0;
     end else begin
-      if (wt_take) begin
+      wt_count <= wt_count_next;
+      wt_room  <= wt_room_next;
+      if (wt_pop) begin
         m_axi_awvalid <= 1'b1;
       end else if (m_axi_awready) begin
         m_axi_awvalid <= 1'b0;
       end
-      if (wt_take) begin
+      if (wt_pop) begin
         m_axi_wvalid <= 1'b1;
       end else if (m_axi_wready) begin
         m_axi_wvalid <= 1'b0;
@@ -256,11 +352,11 @@ module l2p_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (wt_take) begin
-      m_axi_awid  <= {1'b0, wt_slice, 5'b0};
-      aw_word_q   <= wt_next_word;
-      w_data_q    <= wt_next_data;
-      m_axi_wstrb <= 16'h000F << {wt_next_word[1:0], 2'b00};
+    if (wt_pop) begin
+      m_axi_awid  <= {1'b0, aw_slice, 5'b0};
+      aw_word_q   <= aw_word;
+      w_data_q    <= w_data;
+      m_axi_wstrb <= 16'h000F << {aw_word[1:0], 2'b00};
     end
   end
 

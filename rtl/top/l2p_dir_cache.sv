@@ -84,17 +84,28 @@ module l2p_dir_cache
   logic issue_pass;
   logic issue_any;
 
+  // The granted lookup waits in a register, so that the SRAM address comes
+  // from registers only.
+  logic        grant_load;
+  logic        grant_valid;
+  logic [1:0]  grant_slice;
+  logic [5:0]  grant_id;
+  logic [3:0]  grant_ns;
+  logic [19:0] grant_segment;
+  logic [7:0]  grant_set;
+
   l2p_rr_arbiter #(
     .COUNT (4)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (~queue_empty),
-    .advance (issue_lookup),
+    .advance (grant_load),
     .grant   (lookup_grant)
   );
 
-  assign queue_pop = lookup_grant & {4{issue_lookup}};
+  assign grant_load = !grant_valid || issue_lookup;
+  assign queue_pop  = lookup_grant & {4{grant_load}};
 
   always_comb begin
     head_id      = '0;
@@ -111,9 +122,23 @@ module l2p_dir_cache
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_credit <= 4'b0;
+      req_credit  <= 4'b0;
+      grant_valid <= 1'b0;
     end else begin
       req_credit <= queue_pop;
+      if (grant_load) begin
+        grant_valid <= (queue_empty != 4'hF);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_load) begin
+      grant_slice   <= head_slice;
+      grant_id      <= head_id;
+      grant_ns      <= head_ns;
+      grant_segment <= head_segment;
+      grant_set     <= head_segment[8:1] ^ {head_ns, 4'b0};
     end
   end
 
@@ -170,6 +195,8 @@ module l2p_dir_cache
 
   logic              d_write;
   logic              d_fill;
+  logic              d_lru_update;
+  logic [2:0]        d_lru_data;
   logic [7:0]        d_set;
   logic [1:0]        d_way;
   logic [63:0]       d_tag_word;
@@ -197,6 +224,7 @@ module l2p_dir_cache
   logic                 fill_ready;
   logic [1:0]           fill_next_entry;
   logic [PAIR_BITS-1:0] fill_next_pair;
+  logic [7:0]           fill_next_set;
 
   logic [PAIR_BITS-1:0] a_pair;
   logic [7:0]        a_set;
@@ -242,17 +270,18 @@ module l2p_dir_cache
     fill_pair_q     <= fill_pair;
     fill_next_entry <= fill_entry_q;
     fill_next_pair  <= fill_pair_q;
+    fill_next_set   <= fill_pair_q[7:0] ^ {fill_pair_q[PAIR_BITS-1 -: NS_BITS], 4'b0};
   end
 
   assign issue_pass   = pass_issuing && slot_free;
   assign issue_fill   = !pass_issuing && slot_free && fill_free && fill_ready;
   assign issue_lookup = !pass_issuing && slot_free && !fill_ready && !answer_wait
-                        && lookup_room && (queue_empty != 4'hF);
+                        && lookup_room && grant_valid;
   assign issue_any    = issue_pass || issue_fill || issue_lookup;
 
   // ---- set and tag of the issued op ---------------------------------------
-  assign a_pair = issue_fill ? fill_next_pair : {head_ns, head_segment[19:1]};
-  assign a_set  = issue_pass ? pass_set : (a_pair[7:0] ^ {a_pair[PAIR_BITS-1 -: NS_BITS], 4'b0});
+  assign a_pair = issue_fill ? fill_next_pair : {grant_ns, grant_segment[19:1]};
+  assign a_set  = issue_pass ? pass_set : (issue_fill ? fill_next_set : grant_set);
   assign a_tag  = {1'b1, a_pair[PAIR_BITS-1 -: NS_BITS], a_pair[18:8]};
 
   // ---- SRAMs --------------------------------------------------------------
@@ -309,9 +338,9 @@ module l2p_dir_cache
   always_ff @(posedge clk) begin
     b_set   <= a_set;
     b_tag   <= a_tag;
-    b_half  <= head_segment[0];
-    b_slice <= head_slice;
-    b_id    <= head_id;
+    b_half  <= grant_segment[0];
+    b_slice <= grant_slice;
+    b_id    <= grant_id;
     b_pair  <= a_pair;
     b_entry <= fill_next_entry;
   end
@@ -362,9 +391,14 @@ module l2p_dir_cache
     end
   end
 
+  // The tree bits of the set are read at stage B, with the stage-D write of
+  // that cycle forwarded, and again forwarded from stage D at stage C.
+  logic [2:0] c_lru_read;
+
   always_ff @(posedge clk) begin
-    c_set   <= b_set;
-    c_tag   <= b_tag;
+    c_lru_read <= (d_lru_update && (d_set == b_set)) ? d_lru_data : lru_state[b_set];
+    c_set      <= b_set;
+    c_tag      <= b_tag;
     c_half  <= b_half;
     c_slice <= b_slice;
     c_id    <= b_id;
@@ -382,8 +416,6 @@ module l2p_dir_cache
   logic [63:0]      fill_tag_word;
   logic [63:0]      pass_tag_word;
   logic [3:0][15:0] pass_way_tag;
-  logic             d_lru_update;
-  logic [2:0]       d_lru_data;
 
   always_comb begin
     hit_way     = '0;
@@ -398,9 +430,7 @@ module l2p_dir_cache
     end
   end
 
-  // The tree bits of the set are read here, with the write of stage D
-  // forwarded, and the new bits are written from stage D.
-  assign lru_old = (d_lru_update && (d_set == c_set)) ? d_lru_data : lru_state[c_set];
+  assign lru_old = (d_lru_update && (d_set == c_set)) ? d_lru_data : c_lru_read;
   assign lru_way = {lru_old[0], lru_old[0] ? lru_old[2] : lru_old[1]};
 
   // A fill overwrites the way that already holds its pair, else an invalid way.
@@ -846,7 +876,7 @@ module l2p_dir_cache
 
   assign pass_busy = pass_issuing || (b_valid && b_pass) || (c_valid && c_pass) || d_write;
 
-  assign idle = (queue_empty == 4'hF) && !b_valid && !c_valid && !d_write && (entry_valid == '0)
+  assign idle = (queue_empty == 4'hF) && !grant_valid && !b_valid && !c_valid && !d_write && (entry_valid == '0)
                 && (waiter_valid == '0) && !pick_valid && !prep_valid && !ar_valid && !answer_valid && (rsp_valid == 4'b0);
 
 endmodule

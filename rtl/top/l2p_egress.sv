@@ -71,17 +71,44 @@ module l2p_egress
   end
 
   // ---- one queue for each source ------------------------------------------
-  // A response that wins the merge while its queue is empty goes straight to the
-  // output register, so an uncontended hit spends one cycle here.
+  // Each slice queue is a head register with a FIFO behind it, twelve places
+  // in all. The merge reads only registers. A response that wins the merge
+  // while its queue is empty goes straight to the output register, so an
+  // uncontended hit spends one cycle here.
+  logic [3:0]       head_valid;
+  logic [3:0][47:0] head_data;
+
   for (genvar s = 0; s < 4; s++) begin : g_queue
-    assign queue_pop[s]       = taken[s] && !queue_empty[s];
-    assign queue_push[s]      = stage_valid[s] && !(taken[s] && queue_empty[s]);
-    assign candidate_valid[s] = stage_valid[s] || !queue_empty[s];
-    assign candidate_data[s]  = queue_empty[s] ? stage_data[s] : queue_head[s];
+    logic head_taken;
+    logic head_refill;
+
+    assign candidate_valid[s] = head_valid[s] || stage_valid[s];
+    assign candidate_data[s]  = head_valid[s] ? head_data[s] : stage_data[s];
+    assign head_taken         = taken[s] && head_valid[s];
+
+    // the head takes the FIFO's oldest entry, else the stage, when it is free
+    assign head_refill   = !head_valid[s] || head_taken;
+    assign queue_pop[s]  = head_refill && !queue_empty[s];
+    assign queue_push[s] = stage_valid[s] && !(taken[s] && !head_valid[s])
+                           && !(head_refill && queue_empty[s]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[s] <= 1'b0;
+      end else if (head_refill) begin
+        head_valid[s] <= !queue_empty[s] || (stage_valid[s] && !(taken[s] && !head_valid[s]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_refill) begin
+        head_data[s] <= queue_empty[s] ? stage_data[s] : queue_head[s];
+      end
+    end
 
     l2p_fifo #(
       .WIDTH (RSP_BITS),
-      .DEPTH (RSP_QUEUE_DEPTH)
+      .DEPTH (RSP_QUEUE_DEPTH - 1)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
