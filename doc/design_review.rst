@@ -9,8 +9,9 @@ The plan was checked against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the boundaries, the clock and power plans, and the design's own hazards. The
 findings and their fixes are below. Every fix is part of the plan and the
-interface specification. A cover marked planned names the testbench case or
-run that is to cover it.
+interface specification. A cover names the testbench run by its plusargs and
+the case by the name that the testbench prints, and a flow figure names its
+run record. A cover marked planned has not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +34,8 @@ run that is to cover it.
        hits a flagged line is answered REFUSED with no write. The
        write-through unit looks up the base in the directory cache itself,
        off the hit path.
-     - run ``test=updates``: update of a cached flash-resident line (REFUSED
-       within 9 cycles, no write) and update hit on a host line whose
-       pointer left the directory cache (AWADDR and strobe), planned
+     - ``+test=updates``: "refused update" (REFUSED within 9 cycles, no
+       AW) and "evicted pointer" (AWADDR, WSTRB and WDATA)
    * - R2
      - An update hits way 2 of a set in the cycle in which the first beat of
        another line takes way 2 as its victim. The update's write-back lands
@@ -47,8 +47,9 @@ run that is to cover it.
        set and way, whose write-throughs still go out. A walk entry is freed
        only after its last replayed write-back. Amended by case 1 of
        section 2.
-     - run ``test=victim``: fill beats against update hits on the victim way,
-       every entry checked against the model, planned. Murphi pipeline model
+     - ``+test=victim``: "victim sweep", every entry checked against the
+       reference model. Slice pipeline model, assertion "merged word for a
+       way that holds another line"
    * - R3
      - Five misses in one set issue five ARs. The slave interleaves the first
        beats of four of them, which take all four ways, then offers the
@@ -58,9 +59,9 @@ run that is to cover it.
      - A walk claims its victim way when it issues its AR, and issues only
        when its set has a way neither claimed nor pinned. Fill beats take
        the first SRAM slot, and RREADY falls only in reset.
-     - run ``test=walks``: five to seven misses into one set with R beats
-       interleaved, a bound on every response, planned. Murphi walk model
-       with more lines than ways
+     - ``+test=walks``: "fifth miss into a set" and "set thrashing", a
+       bound on every response. Walk protocol model, three lines in a
+       two-way set
    * - R4
      - A cold sequential stream parks 15 requests per line. With few parked
        slots, a request finds none after two lines per slice. Held at edge
@@ -71,9 +72,9 @@ run that is to cover it.
        word, counting the requests at edges 3 and 4. Otherwise the request
        waits in the input queue behind the credits. 16 records per entry and
        ``2*WALK_DEPTH`` update words. Extended by case 3 of section 2.
-     - run ``test=cold``: cold stream with 830 to 870 cycles of read latency,
-       every response checked, walks in flight reported, planned. Murphi
-       pipeline model with two walk entries
+     - ``+test=cold``: 1,040 cold pages against 830 to 870 cycles of read
+       latency, 32 line fetches in flight. ``+test=walks``: "parking".
+       Slice pipeline model with two walk entries, deadlock check
    * - R5
      - ``hresetn`` pulses while 64 walks are in flight. The register set
        resets, the core takes it as a copy with zero bases, and later walks
@@ -84,8 +85,8 @@ run that is to cover it.
        not cleared by ``hresetn``. The core replaces its bases only from a
        whole copy with the enable set, and a copy with the enable clear
        changes only the enable.
-     - run ``test=rst_fabric``: walks in flight across a fabric reset, and
-       ``hresetn`` at every ``hclk`` cycle of one transfer, planned
+     - ``+test=rst_fabric``: "walks across a fabric reset" and "fabric reset
+       across a transfer" (``hresetn`` 0 to 7 ``hclk`` cycles into it)
    * - R6
      - ``hresetn`` rises and the master writes ENABLE in the next ``hclk``
        cycle. A slave reset through a two-flop synchronizer still loads
@@ -94,9 +95,9 @@ run that is to cover it.
      - The AHB-Lite slave takes ``hresetn`` directly as a synchronous reset,
        timed as an ``hclk`` input. Only the core's view passes a
        synchronizer.
-     - run ``test=rst_fabric``: register write in the first ``hclk`` cycle
-       after ``hresetn`` rises. Run ``test=rst_core``: a request presented
-       when ``rst_n`` rises, planned
+     - ``+test=rst_fabric``: "first-cycle register writes".
+       ``+test=rst_core``: "core reset 1" to "core reset 3", a request held
+       while ``rst_n`` rises
    * - R7
      - With ARREADY registered at the north edge, the master sees a
        handshake one cycle late and holds ARVALID a second cycle, so the
@@ -105,8 +106,9 @@ run that is to cover it.
      - R and B are registered at the north edge. AR, AW and W leave from
        output registers that use their ready input in the same cycle, with
        about 550 ps left after the 590 ps budget.
-     - run ``test=random``: random AR, AW and W ready, with the AXI slave's
-       check that no ID is reused while outstanding, planned
+     - every run, with the AXI slave's checks of unique IDs and held
+       payloads under random AR, AW and W ready, most of all
+       ``+test=random +seed=2`` and ``+test=random +seed=3``
    * - R8
      - An update is answered and its write-through then gets SLVERR. The
        cache holds the new entry and the host the old one, so after an
@@ -114,8 +116,7 @@ run that is to cover it.
      - medium
      - A B error invalidates the line through the outstanding-write table
        and is counted in ERR_B. Extended by case 4 of section 2.
-     - run ``test=errors``: B error on an answered update, then the line is
-       refetched from the host, planned
+     - ``+test=errors``: "B error"
    * - R9
      - With edge 1 in the north header, the hop from edge 1 to a south
        slice's input register runs up to about 275 um of spine into the
@@ -123,23 +124,26 @@ run that is to cover it.
      - low
      - Edge 1 stands at the die centre, so every hop is at most about
        165 um and no path both crosses the boundary and runs the spine.
-     - flat timing run from the edge-1 registers to all four slice
-       instances (runs/), planned
+     - flat timing from the edge-1 registers to all four slice instances,
+       planned
    * - R10
      - Five 42 um directory SRAMs make a 210 um column, two thirds of the
        spine, and the clock branch point at the die centre falls on an SRAM.
      - low
      - A 210 um column centred on the die with pins facing one logic strip,
        and the branch buffers beside it.
-     - top floorplan run and its global-route overflow (runs/), planned
+     - placed top, trial global route with no overflow
+       (``runs/2026-12-20-trial.rst``)
    * - R11
      - Counted from the formats, the north edge has about 650 pins, not 530,
        and pins over a slice column reach the spine only through a header
        that was sized on the smaller count.
      - low
-     - The header height is set from its east-west track count (652 north
-       pins, 271 tracks over the worst column, 546 available in 15 um).
-     - top pin placement and global route run (runs/), planned
+     - The header height is set from its east-west track count (654 north
+       pins, about 224 tracks over each slice column, 546 available in
+       15 um).
+     - placed top with all pins, trial global route with no overflow
+       (``runs/2026-12-20-trial.rst``)
    * - R12
      - Sized from synthesized area, the slice reads 53% at synthesis but 57
        to 61% routed after scan, tree and hold buffers, and synthesis counts
@@ -150,7 +154,8 @@ run that is to cover it.
        macros at LEF size, and its 53% is judged on the routed slice. The
        top is sized from slices, spine and header, with no utilization
        target.
-     - utilization script on the routed slice (runs/), planned
+     - utilization script on the placed slice, 50.3%
+       (``runs/2026-12-20-trial.rst``). On the routed slice, planned
 
 2 Findings on the fixed plan
 ============================
@@ -176,8 +181,7 @@ for it, and their fixes are now part of the specification.
      - high
      - The first beat cancels only the SRAM writes. The merged words stay
        forwarding sources for requests that read before the tag clear.
-     - run ``test=victim``: fill beats against update hits on the victim way,
-       planned
+     - ``+test=victim``: "victim sweep" with one targeted line
    * - 2
      - Fill beats win the SRAM slot for four or more cycles while updates
        that hit keep arriving. The plan forwards from one write-back
@@ -188,8 +192,7 @@ for it, and their fixes are now part of the specification.
      - A write-back queue of three entries, each a forwarding source. No
        new request enters edge 3 while a fill beat holds a data way, so only
        the updates at edges 3, 4 and 5 can add to it.
-     - run ``test=victim``: as for case 1, with update hits back to back
-       while beats arrive, planned
+     - ``+test=victim``: "three updates"
    * - 3
      - Admission reserves walk entries, records and update words but not the
        response place or the write-through place. With ``rsp_ready`` held
@@ -200,8 +203,8 @@ for it, and their fixes are now part of the specification.
      - Admission reserves a response credit, and for an update a
        write-through queue place and table entry, for new requests and
        replays alike.
-     - run ``test=updates``: ``rsp_ready`` low for 150 cycles under hits and
-       replays, and a B latency of 300 cycles under many updates, planned
+     - ``+test=updates``: "response stall" (``rsp_ready`` low for 160
+       cycles) and "slow B" (B latency 300 cycles)
    * - 4
      - A write-through's base lookup misses the directory cache, and the
        directory fetch gets an R error, or the pointer has become not
@@ -212,8 +215,7 @@ for it, and their fixes are now part of the specification.
      - A failed lookup of a write-through acts as a B error. The line is
        invalidated, the table entry freed, no AW or W is issued, and ERR_B
        counts one.
-     - run ``test=errors``: failed pointer lookup of a write-through,
-       planned
+     - ``+test=errors``: "failed pointer lookup"
    * - 5
      - Software writes new directory bases while lines fetched through the
        old tables are cached. The new bases take effect at once, walks in
@@ -223,5 +225,42 @@ for it, and their fixes are now part of the specification.
      - When a copy raises the enable or changes a base, acceptance stops,
        walks and write-throughs drain with the old bases, the new bases
        load, all invalidation passes run, and acceptance resumes.
-     - run ``test=rst_fabric``: new tables after a fabric reset, cached pages
-       show the new entries, planned
+     - ``+test=rst_fabric``: "new tables after a fabric reset"
+
+3 Findings of the protocol models
+=================================
+
+The Murphi models of the walk protocol and the slice pipeline found the two
+faults below in the fixed plan. Both fixes are rules of the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - M1
+     - Two updates to one entry of a host line whose pointer pair left the
+       directory cache. The base lookup of the second is answered first, so
+       its AW leaves first and the first update's AW overwrites it at the
+       host. After an eviction a lookup returns the first update's page.
+     - high
+     - AW and W leave in the order in which the write-throughs entered the
+       table at edge 5, whatever the order of the directory answers.
+     - ``+test=updates``: "write-through order". Walk protocol model,
+       invariant "valid way holds its reference line"
+   * - M2
+     - A lookup misses, its line is installed and its one replay answered. A
+       second lookup of the line reads the tags after the install, hits, and
+       reaches edge 4 at the edge at which the entry is freed. It parks
+       behind the freed entry and is never answered.
+     - high
+     - A walk entry is freed only when no request of its line is at edge 3
+       or 4.
+     - Slice pipeline model, assertion "entry freed with a parked request".
+       ``+test=walks``: "parking". A bench sweep of the second lookup from
+       0 to 8 cycles after the last beat, planned

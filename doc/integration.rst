@@ -5,7 +5,7 @@ Bryony-L2P integration notes
 1 Block
 =======
 
-``l2p_top`` is delivered as one hard block of 280 x 331 um in ASAP7, holding
+``l2p_top`` is delivered as one hard block of 305.36 x 362.12 um in ASAP7, holding
 four instances of the hardened slice ``l2p_slice``. Its signals route on M1
 to M7, and its supply pins are its M9 straps. M8 and M9 above the block
 belong to the chip grid. Requests and the AXI4 and AHB-Lite ports sit on the
@@ -13,10 +13,12 @@ north edge, next to the host interface, and responses leave on the south
 edge, toward the flash back end. The ports and their behaviour are specified
 in the interface specification.
 
-The AXI4 slave can have up to ``4*WALK_DEPTH + 4`` reads and 32
-write-throughs (eight per slice) outstanding, and can interleave R beats of
-different IDs. The block presents the AW and W of a write-through in the same
-cycle and never stalls R or B outside reset.
+The AXI4 slave must accept up to 36 outstanding reads (``4*WALK_DEPTH + 4``
+with ``WALK_DEPTH`` 8, the walk entries of four slices and the directory
+cache's four miss entries) and 32 outstanding write-throughs (eight per
+slice), and can interleave R beats of different IDs. The block presents the
+AW and W of a write-through in the same cycle and never stalls R or B outside
+reset.
 
 2 Clocks and resets
 ===================
@@ -32,8 +34,9 @@ Port           Requirement
 ``hclk``       333 MHz (3000 ps), asynchronous to ``clk``. Pin on the north
                edge among the AHB-Lite pins
 ``rst_n``      active low, can be asserted at any time, asynchronously.
-               Released inside through a two-stage synchronizer, so ``clk``
-               must run for at least 2 cycles after it rises. The AXI4 slave
+               Released inside through a two-stage synchronizer and one
+               reset register per slice and unit, so ``clk`` must run for
+               at least 3 cycles after it rises. The AXI4 slave
                that the master connects to must be reset by the same
                ``rst_n``
 ``hresetn``    active low, synchronous to ``hclk``, timed as an AHB-Lite
@@ -81,16 +84,17 @@ from registers, gated only by the synchronized core reset.
 ===========
 
 The pins lie on two edges, as listed below. The north edge groups are ordered
-west to east, at a pitch of 0.32 um on M5 and M7, centred on ``clk``.
+west to east on M5 and M7 over the middle 140 um of the edge, with ``clk`` at
+the centre.
 
 ======  ===============================================================  ======
 Edge    Groups, west to east                                             Pins
 ======  ===============================================================  ======
-north   ``req_*``, AXI write (``m_axi_aw*``, ``m_axi_w*``,               652
-        ``m_axi_b*``), ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-        ``scan_in``, AXI read (``m_axi_ar*``, ``m_axi_r*``), ``ahb_*``,
-        ``hclk``, ``hresetn``
-south   ``rsp_*``, ``scan_out``, within the spine's 44 um                70
+north   ``req_*``, AXI write (``m_axi_aw*``, ``m_axi_w*``,               654
+        ``m_axi_b*``), ``scan_in``, ``scan_en``, ``test_mode``,
+        ``rst_n``, ``clk``, AXI read (``m_axi_ar*``, ``m_axi_r*``),
+        ``hclk``, ``hresetn``, ``ahb_*``
+south   ``rsp_*``, ``scan_out``, within the middle 60 um                 72
 east    none                                                             0
 west    none                                                             0
 ======  ===============================================================  ======
@@ -121,10 +125,10 @@ all macros        37                 70.8
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0. In the
 ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
-at 1. The block has 20 chains, entering on the north edge and leaving on the
+at 1. The block has 22 chains, entering on the north edge and leaving on the
 south edge: 16 through the slices (``[15:0]``, four per slice in the order
-nw, ne, sw, se), three of the top's ``clk`` flops (``[18:16]``) and one of
-its ``hclk`` flops (``[19]``). Each chain holds at most 2,000 flops of one
+nw, ne, sw, se), five of the top's ``clk`` flops (``[20:16]``) and one of
+its ``hclk`` flops (``[21]``). Each chain holds at most 2,000 flops of one
 clock.
 
 7 Hand-off views

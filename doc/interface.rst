@@ -40,8 +40,8 @@ Port             Dir    Width  Clock  Meaning
                                       ``hclk``, taken directly by the AHB-Lite slave
 ``scan_en``      in     1      test   scan shift enable, 0 in functional mode
 ``test_mode``    in     1      test   test mode, 1 in scan shift, 0 in functional mode
-``scan_in``      in     20     test   scan chain inputs (section 2.5)
-``scan_out``     out    20     test   scan chain outputs, tied low in RTL
+``scan_in``      in     22     test   scan chain inputs (section 2.5)
+``scan_out``     out    22     test   scan chain outputs, tied low in RTL
 ===============  =====  =====  =====  ==================================================
 
 2.2 Requests and responses
@@ -134,8 +134,9 @@ Port                Dir    Width  Clock  AHB-Lite    Meaning
 2.5 Scan chains
 ---------------
 
-The scan ports connect the chains below. Chains are stitched by the flow, and
-no chain mixes ``clk`` and ``hclk`` flops.
+The scan ports connect the chains below. Chains are stitched by the flow, enter
+on the north edge and leave on the south edge. No chain mixes ``clk`` and
+``hclk`` flops, and no chain holds more than 2,000 flops.
 
 ================  =====================  ======
 Bits              Chains                 Clock
@@ -144,8 +145,8 @@ Bits              Chains                 Clock
 ``[7:4]``         ``u_slice_ne`` 0 to 3  clk
 ``[11:8]``        ``u_slice_sw`` 0 to 3  clk
 ``[15:12]``       ``u_slice_se`` 0 to 3  clk
-``[18:16]``       top chains 0 to 2      clk
-``[19]``          top chain 3            hclk
+``[20:16]``       top chains 0 to 4      clk
+``[21]``          top chain 5            hclk
 ================  =====================  ======
 
 3 Requests and responses
@@ -278,10 +279,11 @@ write-through (AW)  ``{base, L[10:0], e, 2'b00}``                   4 bytes
 -------
 
 An ID is ``{source[2:0], index[4:0]}``. Sources 0 to 3 are slices 0 to 3,
-whose read index is the walk-queue entry (0 to ``WALK_DEPTH`` - 1). Source 4
-is the directory cache, whose read index is its miss entry (0 to 3). Every
-write-through of slice ``s`` uses ``AWID = {s, 5'b00000}``. A read ID is not
-issued again until the last beat of its previous burst has been taken.
+whose read index is the walk-queue entry (0 to ``WALK_DEPTH`` - 1, where
+``WALK_DEPTH`` is 8). Source 4 is the directory cache, whose read index is
+its miss entry (0 to 3). Every write-through of slice ``s`` uses
+``AWID = {s, 5'b00000}``. A read ID is not issued again until the last beat
+of its previous burst has been taken. At most 36 reads are outstanding.
 
 5.2 Transfers
 -------------
@@ -327,8 +329,8 @@ The block orders its transfers as follows.
   is waiting for its B response. The host copy that is fetched therefore
   holds every earlier write-through of that line.
 * The write-throughs of one slice share one AWID, so the slave completes them
-  and returns their B responses in issue order. Write-throughs to one entry
-  are issued in the acceptance order of their updates.
+  and returns their B responses in issue order. A slice issues its
+  write-throughs in the order of section 8.3.
 * Write-throughs of different lines, and of different slices, are issued in
   any order.
 
@@ -419,8 +421,8 @@ place freed.
 Port                   Dir    Width  Clock  Meaning
 =====================  =====  =====  =====  =====================================================
 ``clk``                in     1      own    core clock
-``rst_n``              in     1      clk    synchronous reset, active low, from the top's
-                                            reset synchronizer
+``rst_n``              in     1      clk    synchronous reset, active low, from the slice's
+                                            own reset register in the spine
 ``scan_en``            in     1      test   scan shift enable
 ``test_mode``          in     1      test   test mode
 ``scan_in``            in     4      test   scan chain inputs
@@ -552,12 +554,18 @@ An update that hits a line of a flash-resident segment is answered REFUSED
 with the current entry. It writes nothing and issues no write-through.
 
 The slice admits a request to edge 3 only when it holds everything the
-request may need: a walk entry, a parked record, an update word, a response
-credit and, for an update, a write-through queue place and table entry.
+request may need: a response credit, a walk entry or a parked record, and
+for an update an update word, a write-back queue place and a write-through
+table entry. A request whose line has no walk entry reserves a walk entry
+whether it will hit or miss, so hits wait in the input queue while every
+walk entry is in use. A request whose line has a walk entry, or follows a
+request of the same line into edge 3, reserves a parked record in that entry
+instead. What turns out not to be needed is given back at edge 4 or 5.
 Otherwise the request waits in the slice input queue, and the credits hold
 the ingress. Requests leave the input queue in acceptance order. A replay
 (section 8.2) is admitted under the same rule, with its response credit and,
-for an update, its write-through place. Nothing stalls at or after edge 4.
+for an update, its write-back place and write-through entry. Nothing stalls
+at or after edge 4.
 
 8.2 Misses, walks and parking
 -----------------------------
@@ -573,7 +581,8 @@ A walk proceeds as follows.
 
 1. The entry asks the directory cache for the pointer of its segment. On a
    miss, the directory cache fetches the 16-byte beat that holds it, and one
-   fetch serves every waiting lookup of the same pair.
+   fetch serves every waiting lookup of the same pair. The answers to lookups
+   merged on one fetch can return in any order.
 2. If the pointer is not present, every parked request is answered UNMAPPED
    and nothing is fetched or installed.
 3. The entry waits until its set has a way that is neither claimed by
@@ -587,8 +596,11 @@ A walk proceeds as follows.
 5. The parked requests replay through the pipeline against the pinned way in
    their order, updates included. Each is answered FILLED, or REFUSED for an
    update of a flash-resident line.
-6. The entry is freed after its last replayed write-back, and after every
-   request that read the tags before the install has passed edge 4.
+6. The entry is freed after its last replayed write-back, and only at an
+   edge at which no request of its line is at edge 3 or 4. A request that
+   reads the tags after the install still parks behind the entry while the
+   entry is in the queue, even when its tag hits, so the entry waits for
+   it.
 
 Each walk entry parks at most 16 requests, and the slice holds
 ``2*WALK_DEPTH`` new pages of parked updates. A request that would exceed
@@ -604,14 +616,22 @@ write-throughs, looks up the segment base in the directory cache and then
 issues the AW and W transfers of section 5.2. A write-through is complete
 when its B response arrives.
 
+The write-throughs of a slice leave in the order in which they entered its
+table at edge 5, even when the directory answers to their base lookups
+return out of order. An entry whose answer is back waits for every older
+entry, and an entry whose lookup failed (section 8.4) is passed over. Updates
+of one entry therefore reach the host in acceptance order.
+
 8.4 Errors
 ----------
 
 The block handles errors as follows.
 
-* R error on a map-line fetch: every request parked on the walk is answered
-  BUS_ERROR and nothing is installed. The victim way is left invalid if the
-  first beat had arrived. ``evt_fill_error`` pulses and ERR_R counts one.
+* R error on a map-line fetch: the error is acted on at the last beat of the
+  burst, whichever beat carried it. Every request parked on the walk is
+  answered BUS_ERROR and nothing is installed. The victim way, whose tag the
+  first beat cleared, stays invalid and is no longer claimed.
+  ``evt_fill_error`` pulses and ERR_R counts one.
 * R error on a directory fetch: nothing is installed in the directory cache.
   Every walk waiting for that pair answers its parked requests BUS_ERROR.
   Every write-through lookup waiting for it fails as below. ERR_R counts
@@ -622,7 +642,11 @@ The block handles errors as follows.
   replaced meanwhile, the newer line is cleared instead and is fetched again
   on its next use, which changes no answer. When no fill beat arrives for
   the slice, the clear takes place within 32 cycles of the B transfer, and a
-  later lookup of the line fetches the host copy.
+  later lookup of the line fetches the host copy. If the walk of the line is
+  still replaying, the clear removes the tag only. The pinned way keeps its
+  data, the remaining parked requests replay against it and are answered
+  FILLED, and the first request of the line after the entry is freed fetches
+  the line again.
 * Failed write-through lookup (directory answer BUS_ERROR, UNMAPPED, or OK
   with the flash-resident bit): the write-through is dropped with no AW or W
   and is handled as a B error. The line is invalidated, the table entry is
@@ -687,13 +711,19 @@ directory cache, walks, parked requests, queues, credits and the error
 counters. The reset synchronizer asserts at once, and ``req_ready``,
 ``rsp_valid``, every AXI valid output, ``RREADY`` and ``BREADY`` are gated
 with its output, so they fall in the cycle in which ``rst_n`` falls and stay
-low until the core leaves reset. Requests accepted before the reset and not
-yet answered get no response. AXI transfers in flight are
-abandoned, and the AXI slave, which shares ``rst_n``, is reset with the
-core. After ``rst_n`` rises, the core runs the 64-set passes and the 256-set
+low until the core leaves reset. The synchronizer releases at the second
+``clk`` edge after ``rst_n`` rises. Every slice and every unit of the spine
+takes its reset from its own register fed by the synchronizer, so the core
+logic clears one cycle after the synchronizer asserts and leaves reset one
+cycle after it releases, all units and slices in the same cycle. Requests
+accepted before the reset and not yet answered get no response. AXI
+transfers in flight are abandoned, and the AXI slave, which shares
+``rst_n``, is reset with the core. After ``rst_n`` rises, the core runs the 64-set passes and the 256-set
 pass, and asks the hclk side for a copy of the registers as they stand.
 ``req_ready`` stays low until both passes have ended and a copy with ENABLE
-set has been applied. The AHB-Lite slave keeps working during a core reset.
+set has been applied, which raises the enable and so runs the passes again
+(section 8.6). It is therefore low for at least 64 cycles after ``rst_n``
+rises. The AHB-Lite slave keeps working during a core reset.
 STATUS is not updated while ``rst_n`` is low. From 16 ``hclk`` cycles after
 ``rst_n`` rises, it reads BUSY 1 while the passes run, and ACCEPTING 0 until
 acceptance resumes. A write during a core reset starts a transfer that
@@ -748,8 +778,8 @@ resource. Where the order is free, the table says so.
      - Answered in any order. A hit can overtake a parked request.
    * - Two updates to one entry
      - Applied in acceptance order. The second returns the first's new
-       page. Their write-throughs go out in the same order with one AWID, so
-       the host ends with the later page.
+       page. Their write-throughs go out in the same order (section 8.3)
+       with one AWID, so the host ends with the later page.
    * - Update, then a request to the same entry
      - The later request returns the new page at any spacing, including
        back to back and while fill beats delay the write-back.
@@ -790,7 +820,12 @@ resource. Where the order is free, the table says so.
    * - Failed directory lookup of a write-through
      - Acts as a B error (section 8.4), with no AW or W issued.
    * - Lookups of one pointer pair from several slices
-     - Merged in the directory miss queue into one directory fetch.
+     - Merged in the directory miss queue into one directory fetch. The
+       answers return in any order.
+   * - A request to a line without a walk entry while every walk entry is
+       in use
+     - Waits in the slice input queue until an entry is freed, even when it
+       would hit (section 8.1).
    * - R beats of several walks interleaved
      - Taken one per cycle. Each line is installed on its own last beat.
    * - AHB write while a transfer is in flight

@@ -41,7 +41,8 @@ directory cache             clk    five ``fakeram_256x64`` (four ways of two
                                    miss queue merging misses to one pair
 AXI master                  clk    AR arbitration of four slices and the
                                    directory, R routing by ID, AW and W from four
-                                   slices, B routing
+                                   slices, B routing, a two-entry stage before
+                                   the AR and before the AW/W output registers
 egress                      clk    one response queue per slice, merge, output
                                    register
 registers                   hclk   AHB-Lite slave, bases, enable, invalidation
@@ -61,7 +62,7 @@ lookup pipeline             input queue, admission, set hash, four
                             tag ways, four-way compare, 128-bit way select, entry
                             select, write-back queue of three entries, each a
                             forwarding source
-walk queue                  ``WALK_DEPTH`` entries, single-cycle merge compare and
+walk queue                  ``WALK_DEPTH`` (8) entries, single-cycle merge compare and
                             allocate, 16 parked records per entry, a store of
                             ``2*WALK_DEPTH`` new pages, victim claim
 fill                        beat writes into the claimed way, tag clear on the first
@@ -136,13 +137,24 @@ and again in the spine, so no path both crosses the level boundary and runs
 along the spine. The longest hop from a spine register to a slice pin is
 about 165 um (section 6.3).
 
+Map-line and directory reads and write-throughs leave the spine through a
+two-entry stage beside the AR and AW/W output registers. The round-robin
+fills the stage a cycle ahead, so ``m_axi_arready``, ``m_axi_awready`` and
+``m_axi_wready`` only move the stage head into the output registers. The
+stage adds one cycle to every AR and every AW/W, and none to the hit path.
+
 Two paths bound the slice clock. The hit path from edge 3 to edge 4 holds
 the SRAM clock-to-output of 218 ps, a 28-bit compare of four ways and the
 128-bit way select. After the SRAM, the uncertainty and the setup, about
 880 ps remain for the compare and the select. The merge compare at edge 4
 compares the line and namespace (35 bits) against ``WALK_DEPTH`` entries and
 allocates in the same cycle, so that a second miss to a line allocated one
-cycle earlier is caught.
+cycle earlier is caught. In the placed slice at ``WALK_DEPTH`` 8, the worst
+path meets 1176 ps with 32.5 ps to spare, the hit path into the 128-bit word
+with 75.7 ps and the path from the tag SRAM through the compare to the walk
+entry state with 90.3 ps, before clock tree and repair
+(``runs/2026-12-20-trial.rst``). These are estimates, since the SRAMs have a
+typical-corner timing view only.
 
 4 Sizes and margins
 ===================
@@ -168,12 +180,12 @@ pages reached by the pairs     2,048 pointers x 2,048 lines     2\ :sup:`26`
 4.2 Walk queue and parking
 --------------------------
 
-``WALK_DEPTH`` is planned at 16, and 8 to 24 is accepted. A cold sequential
-stream sends 16 requests to each line, and the hash spreads consecutive lines
-over the four slices, so each slice starts a new line every 64 cycles at full
-rate. A slice then needs one walk entry per 64 cycles of walk time, which
-gives the coverage below. The walk time is the directory lookup, the host
-latency of four beats and the 16 replays.
+``WALK_DEPTH`` is 8, chosen from the accepted 8 to 24 by the first synthesis
+(below). A cold sequential stream sends 16 requests to each line, and the
+hash spreads consecutive lines over the four slices, so each slice starts a
+new line every 64 cycles at full rate. A slice then needs one walk entry per
+64 cycles of walk time, which gives the coverage below. The walk time is the
+directory lookup, the host latency of four beats and the 16 replays.
 
 ==========  ================  ===============  ========================
 WALK_DEPTH  Fetches in        Walk time kept   Host latency at which a
@@ -185,46 +197,57 @@ WALK_DEPTH  Fetches in        Walk time kept   Host latency at which a
 24          96                1,536 cycles     384 cycles
 ==========  ================  ===============  ========================
 
+At ``WALK_DEPTH`` 8 the block keeps up to 32 line fetches in flight (4 x 8).
+With the four miss entries of the directory cache, the AXI slave must accept
+``4*WALK_DEPTH + 4`` = 36 outstanding reads.
+
 Each entry parks 16 records, enough for every entry of its line, so the
 sequential stream never waits for a record. A record holds the tag, entry
-index and opcode, and the store index of its new page (20 bits at
-``WALK_DEPTH`` 16). The store of ``2*WALK_DEPTH`` new pages serves two parked
+index and opcode, and the store index of its new page (19 bits at
+``WALK_DEPTH`` 8). The store of ``2*WALK_DEPTH`` new pages serves two parked
 updates per walk on average. A cold stream of updates parks 15 per line and
 keeps only about two lines per slice in flight, which is accepted.
 
-The flops of the slice grow with ``WALK_DEPTH`` (W below) as estimated. The
-four scan chains of at most 2,000 flops hold 8,000 flops, which bounds
-``WALK_DEPTH``.
+The flops of the slice grow with ``WALK_DEPTH`` (W below). The four scan
+chains of at most 2,000 flops hold 8,000 flops, which bounds ``WALK_DEPTH``.
+The plan's estimate is compared below with the first synthesis (ORFS Yosys,
+ASAP7 SS, RVT and LVT, ``runs/2026-12-20-trial.rst``).
 
-==================================  =======================  ===================
-Item                                Bits                     At WALK_DEPTH = 16
-==================================  =======================  ===================
-parked records                      16 x W x 20              5,120
-parked update store                 2 x W x 32               1,024
-walk entries (line, ns, base,       about 80 x W             1,280
+==================================  =======================  ============  ============
+Item                                Bits                     W = 8         W = 16
+==================================  =======================  ============  ============
+parked records                      16 x W x 20              2,560         5,120
+parked update store                 2 x W x 32               512           1,024
+walk entries (line, ns, base,       about 80 x W             640           1,280
 state, victim, count)
-subtotal per entry                  about 464 x W            7,424
-input queue                         8 x 82                   656
-pipeline edges 2 to 5               about 420                420
-write-back queue                    3 x 138                  414
-pseudo-LRU and flash bits           192 + 256                448
-write-through table                 8 x about 110            880
-port registers                      about 480                480
-total, estimate                     about 3,300 + 464 x W    about 10,700
-total, first synthesis              measured: see runs/      measured: see runs/
-==================================  =======================  ===================
+subtotal per entry                  about 464 x W            3,712         7,424
+input queue                         8 x 82                   656           656
+pipeline edges 2 to 5               about 420                420           420
+write-back queue                    3 x 138                  414           414
+pseudo-LRU and flash bits           192 + 256                448           448
+write-through table                 8 x about 110            880           880
+port registers                      about 480                480           480
+total, estimate                     about 3,300 + 464 x W    about 7,000   about 10,700
+total, first synthesis                                       7,382         11,409
+==================================  =======================  ============  ============
 
-The estimate exceeds 8,000 flops at 16 and reaches it near 10. The first
-synthesis therefore decides ``WALK_DEPTH`` as the largest value from 8 to 24
-for which the scan flops fit four chains of 2,000, the merge compare closes
-at edge 4 and the recomputed outline stays within the die plan.
+At 16 the slice needs six chains, so it does not fit. At 8 it fits four
+chains with room to spare, and 8 is also the depth whose cell count lies
+nearest the plan (section 8). The merge compare closes at edge 4 at that
+depth (section 3).
 
-==================================  ===================================
-Decision                            Value
-==================================  ===================================
-``WALK_DEPTH`` chosen               measured: see runs/
-slice flops at that depth           measured: see runs/
-==================================  ===================================
+==========================================  ===================================
+Decision                                    Value
+==========================================  ===================================
+``WALK_DEPTH`` chosen                       8
+slice flops at that depth                   7,382 (first synthesis)
+slice scan chains                           4 of 1,867 flops (placed slice)
+line fetches in flight, block               32
+outstanding reads the AXI slave accepts     36
+==========================================  ===================================
+
+The placed slice was built from later RTL with 7,468 flops, hence its chains
+of 1,867 (``runs/2026-12-20-trial.rst``).
 
 4.3 Credits and queues
 ----------------------
@@ -268,8 +291,10 @@ data SRAM slot first. A new request reads all four data ways, so none enters
 edge 3 while a fill beat holds a way. The updates that can still create a
 write-back are those already at edges 3, 4 and 5, so a queue of three
 write-backs is never full. Each entry is also a forwarding source, matched
-on set, way and word at edge 4. A replay writes back to its pinned way, which
-is never a fill victim, so its write-back never waits behind fill beats.
+on set, way and word at edge 4. The four data ways share one write bus, so
+every write-back, a replay's included, waits for any fill beat and more than
+one entry can be in use. A place in the queue is reserved before edge 3, so
+the queue never overflows.
 
 5 Clocks, resets, modes and scan
 ================================
@@ -287,9 +312,9 @@ is enough, and hold has no meaning between asynchronous clocks.
 
 ``clk`` enters on the north edge on the spine's centre line and runs down the
 spine to the branch point on the centre line of the channel between the
-north and south slices (y = 158 um), beside the directory SRAM column where
+north and south slices (y = 173.6 um), beside the directory SRAM column where
 the branch buffers stand. From there, four branches matched in length (about
-103 um, 22 um across and 81 um along the spine) reach the slice clock pins,
+110 um, 22 um across and 88 um along the spine) reach the slice clock pins,
 which sit at the middle of each slice's spine edge, and further branches
 feed the top's own trees. The top's registers on slice paths are balanced to the slice's
 insertion delay, so that the port budgets of section 7 hold in every
@@ -303,8 +328,15 @@ the north header.
 ----------
 
 ``rst_n`` asserts asynchronously and is released through the two-stage
-``l2p_reset_sync`` at the top. Its output resets the top's control flops and
-drives the ``rst_n`` port of every slice, which is synchronous. ``hresetn``
+``l2p_reset_sync`` at the top. Its output drives the seven port gates
+(interface specification, section 8.7) and nine reset registers, one beside
+the port registers of each slice and one in each of the ingress,
+egress, directory cache, AXI master and control. Each register resets its
+own unit or drives the ``rst_n`` port of its slice, which is synchronous, so
+no single reset tree spans the die. Units and slices therefore clear and
+leave reset one cycle after the synchronizer, all in the same cycle. The
+registers are kept apart in synthesis, which would otherwise merge them.
+``hresetn``
 is synchronous to ``hclk`` and resets the AHB-Lite slave directly, so an
 access in the first ``hclk`` cycle after it is taken. A second synchronizer
 gives its view in the ``clk`` domain, which clears the core's enable.
@@ -333,14 +365,20 @@ The chains are listed below. Each is stitched by location, is no longer than
 2,000 flops and holds flops of one clock only. At the top, chains enter on
 the north edge and leave on the south edge.
 
-============================  ======  =====  ======================
-Chains                        Count   Clock  Ports
-============================  ======  =====  ======================
-each slice                    4       clk    ``scan_in[3:0]``
-top, core                     3       clk    ``scan_in[18:16]``
-top, fabric                   1       hclk   ``scan_in[19]``
-total                         20
-============================  ======  =====  ======================
+============================  ======  =====  ==================================
+Chains                        Count   Clock  Ports of the top
+============================  ======  =====  ==================================
+slices                        16      clk    ``scan_in[15:0]``, four per slice
+                                             (nw 3:0, ne 7:4, sw 11:8, se 15:12)
+top, core                     5       clk    ``scan_in[20:16]``
+top, fabric                   1       hclk   ``scan_in[21]``
+total                         22
+============================  ======  =====  ==================================
+
+The top's own logic holds 8,155 ``clk`` flops and 1,206 ``hclk`` flops
+(``runs/2026-12-20-trial.rst``). Three ``clk`` chains would hold 2,727 flops
+each and four 2,039, so the top has five of about 1,631. Each slice's four
+chains hold 1,867 flops.
 
 The two flops of each reset synchronizer stay off the chains, since no ASAP7
 scan flop has an asynchronous reset, and no chain ends on a synchronizer's
@@ -353,53 +391,54 @@ first stage.
 -----------------
 
 The slice is sized for 53% utilization counting cells and macros at their
-LEF size. The first estimate is below. It is recomputed from the scan
-netlist's area plus the expected tree, repair and hold buffers, and the 53%
-is judged on the routed slice.
+LEF size. The first estimate of 118 x 154 um, from 25,000 cells of about
+3,600 um2, was recomputed from the first synthesis at ``WALK_DEPTH`` 8
+(``runs/2026-12-20-trial.rst``) as below. The 53% is judged on the routed
+slice.
 
-=====================================  ====================  ============
-Item                                   Derivation            Area (um2)
-=====================================  ====================  ============
-data SRAMs ``fakeram_256x128``         4 x 16.72 x 84.0      5,617.9
-tag SRAMs ``fakeram7_64x28``           4 x 14.63 x 6.0       351.1
-standard cells, first estimate         25,000 cells          3,600
-standard cells, scan netlist           measured: see runs/   measured
-total, first estimate                                        9,569
-core needed at 53%                     9,569 / 0.53          18,055
-core chosen, 118 x 154 um (1:1.3)      width sqrt(18,055 /   18,172
-                                       1.3), height 1.3 x
-                                       width, rounded up
-utilization of the chosen core         9,569 / 18,172        52.7%
-=====================================  ====================  ============
+=====================================  ==========================  ============
+Item                                   Derivation                  Area (um2)
+=====================================  ==========================  ============
+standard cells at synthesis            9,766 less 5,801 of SRAM    3,965
+                                       Liberty area
+scan flops                             7,382 x 0.0729 (``SDFHx1``  538
+                                       against ``DFFHQNx1``)
+scan netlist                                                       4,503
+tree, repair and hold buffers          15% (8 to 24% seen in       675
+                                       ASAP7 blocks)
+cells expected after routing                                       5,179
+data SRAMs ``fakeram_256x128``         4 x 16.72 x 84.0            5,617.9
+tag SRAMs ``fakeram7_64x28``           4 x 14.63 x 6.0             351.1
+total                                                              11,148
+core needed at 53%                     11,148 / 0.53               21,034
+core chosen, 127.44 x 166.32 um        outline 129.60 x 168.48 um  21,196
+                                       (1:1.3, 2,400 sites wide),
+                                       core inset by 1.08 um
+utilization of the chosen core         11,148 / 21,196             52.6%
+=====================================  ==========================  ============
 
-Each 1,000 um2 of cells beyond the estimate adds 1,887 um2 of core, about
-6 um of width and 7 um of height. The flop estimate of section 4.2 alone
-comes to about 3,900 um2 of ``SDFHx1`` (0.3645 um2) at ``WALK_DEPTH`` 16,
-so the cell area is expected to exceed the first estimate.
-
-The slice outline equals its core. Every pin lies on the west edge in R0
-(the spine edge), on M4 and M6. Across the slice from the pin edge, the
-layout is as below.
+Every pin lies on the west edge in R0 (the spine edge), on M4 and M6. Across
+the core from the pin edge, the layout is as below.
 
 ================================  ===========
 Band (west to east)               Width (um)
 ================================  ===========
-pin registers                     10.0
-data way (MY), pins east          16.72
-channel with two tag SRAMs        18.63
-data way (R0), pins west          16.72
-gap                               2.0
-data way (MY), pins east          16.72
-channel with two tag SRAMs        18.63
-data way (R0), pins west          16.72
-edge                              1.86
-total                             118.0
+pin registers                     10.80
+data way 0 (MY), pins east        16.72
+channel A with two tag SRAMs      23.80
+data way 1 (R0), pins west        16.72
+halo                              2.16
+data way 2 (MY), pins east        16.72
+channel B with two tag SRAMs      23.80
+data way 3 (R0), pins west        16.72
+total                             127.44
 ================================  ===========
 
-The data SRAMs stand along the north edge, 84 um tall. Each channel holds
-two tag SRAMs (14.63 um wide, with 2 um each side) and half of the compare,
-so every SRAM faces the logic that reads it. The south 70 um holds the walk
-queue, the parked records and the write-through logic, next to the pin edge.
+The data SRAMs stand along the north edge, 84 um tall, and way 3 is flush
+with the east edge of the core. Each channel holds two tag SRAMs (14.63 um
+wide) at its south end and half of the compare, so every SRAM faces the logic
+that reads it. The south 82 um of full-width rows hold the walk queue, the
+parked records and the write-through logic, next to the pin edge.
 
 6.2 Slice pins
 --------------
@@ -407,23 +446,24 @@ queue, the parked records and the write-through logic, next to the pin edge.
 The pins of each slice edge are counted from the port list below.
 
 =====================================================  ======  ===========
-Group                                                  Pins    Half
+Group                                                  Pins    Place
 =====================================================  ======  ===========
 requests (``req_*``)                                   84      north
 directory (``dir_req_*``, ``dir_rsp_*``)               73      north
 line fetch (``ar_*``, ``fill_*``)                      185     north
-``clk``                                                1       middle
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan   12      middle
+control and events                                     10      middle
 responses (``rsp_*``)                                  50      south
 write-through (``wt_*``)                               82      south
-control and events                                     10      south
-``rst_n``, ``scan_en``, ``test_mode``, scan            11      south
 total on the spine edge                                496
 other edges                                            0
 =====================================================  ======  ===========
 
-The north half of the 154 um edge holds 342 pins and the south half 153. At a
-pitch of 0.2 um, alternating M4 and M6 (each layer at 0.4 um, more than eight
-M4 tracks), the north group takes 68.4 um of its 77 um.
+The north group of 342 pins runs from 2 um below the slice's north corner to
+5 um above the centre of the 168.48 um edge, 77.2 um in all. The middle group
+of 22 takes the 10 um around the centre, and the south group of 132 the
+remaining 77.2 um. Pins sit on M4 and M6 tracks at 0.192 um on each layer,
+so the north group uses less than half of its places.
 
 6.3 Top die
 -----------
@@ -434,27 +474,30 @@ utilization target, since it counts the slices as macros.
 ==================================  ==================================  ===========
 Item                                Derivation                          Size (um)
 ==================================  ==================================  ===========
-die width                           118 + 44 + 118                      280
-die height                          15 + 154 + 8 + 154                  331
+die width                           2 x 129.60 + 44 + 2 x 1.08          305.36
+die height                          2 x 168.48 + 8 + 15 + 2 x 1.08      362.12
 north header                        east-west tracks, see below         15
 spine                               SRAM column, logic strip, routing   44
 channel between north and south     plain, at most 10                   8
-directory SRAM column               5 x 42.0, centred on the die        210
+directory SRAM column               5 x 42.0 + 4 x 0.54, centred        212.16
 ==================================  ==================================  ===========
 
-The spine holds the column of five ``fakeram_256x64`` (16.72 um wide, pins
-facing one logic strip of about 23 um) with 2 um on each side. The column
-spans y = 60.5 to 270.5 um, so the clock branch point at y = 158 um lies
-beside it, and the egress sits in the spine below it at the south edge. The
-spine's vertical routing over its width (M3 outside the column, M5 and M7
-everywhere) gives about 2,250 tracks. At most about 770 signals run along it
-at any height (requests 97, fill 139, four AR channels 192, four write-through
-channels 316, and credits), which is about a third.
+Placement snaps the slices to the track grid, so the channel is 7.96 um and
+the header 14.9 um in the placed top (``runs/2026-12-20-trial.rst``). The spine holds the column of five ``fakeram_256x64``
+(16.72 um wide) against its east side with a 1.08 um halo, pins facing a
+logic strip of about 26 um to the west. The column spans y = 75.0 to
+287.1 um, so the clock branch point at y = 173.6 um lies beside it, and the
+egress sits in the spine below it at the south edge. The spine's vertical
+routing over its width (M3 outside the column, M5 and M7 everywhere) gives
+about 2,250 tracks. At most about 770 signals run along it at any height
+(requests 97, fill 139, four AR channels 192, four write-through channels
+316, and credits), which is about a third.
 
-The hops between spine registers are below 165 um. Edge 1 stands at the
-centre, 165 um from the north edge register. A north slice's north-half pins
-lie within 150 um along the spine and 22 um across from the centre, and the
-north pair's responses reach the south edge in two hops of about 120 um.
+The hops between spine registers are at most about 175 um. Edge 1 stands
+at the centre, about 175 um from the north edge registers. A north slice's
+north-group pins lie within 165 um along the spine and 22 um across from the
+centre, and the north pair's responses reach the south edge in two hops of
+about 130 um.
 
 6.4 Top pins and header
 -----------------------
@@ -468,20 +511,20 @@ Group                                                      Pins    Edge
 =========================================================  ======  ======
 requests (``req_*``)                                       98      north
 AXI write (AW 71, W 147, B 12)                             230     north
-``clk``, ``rst_n``, ``scan_en``, ``test_mode``,            24      north
-``scan_in[19:0]``
+``scan_in[21:0]``, ``scan_en``, ``test_mode``,             26      north
+``rst_n``, ``clk``
 AXI read (AR 71, R 141)                                    212     north
-AHB-Lite (``ahb_*`` 86, ``hclk``, ``hresetn``)             88      north
+AHB-Lite (``hclk``, ``hresetn``, ``ahb_*`` 86)             88      north
 responses (``rsp_*``)                                      50      south
-``scan_out[19:0]``                                         20      south
+``scan_out[21:0]``                                         22      south
 east and west edges                                        0       n/a
-total                                                      722
+total                                                      726
 =========================================================  ======  ======
 
-The 652 north pins, at a pitch of 0.32 um on M5 and M7, span 209 um centred
-on ``clk``. About 137 of them lie over the spine, 271 over the west slice
-column and 243 over the east one. Each pin over a slice column reaches the
-spine through the header, and every such signal is counted as one east-west
+The 654 north pins, on M5 and M7, span the middle 140 um of the edge
+(0.214 um a pin on average). The 72 south pins lie within the middle 60 um.
+About 48 um of the north span lies over each slice column, so about 224 pins
+on each side reach the spine only through the header, each as one east-west
 track. The header's horizontal layers give the tracks below, of which M2 is
 left to the cells.
 
@@ -493,10 +536,10 @@ M6         0.064        15          234
 total                               546
 =========  ===========  ==========  ========
 
-The worst column needs 271 tracks, 50% of the 546, which leaves the other
-half for the first registers' local wiring and the grid. The header's area
-(280 x 15 um) holds the ingress and AXI registers, about 1,000 flops or 370
-um2, many times over, so its height is set by the tracks.
+The worst side needs about 224 tracks, 41% of the 546, which leaves more
+than half for the first registers' local wiring and the grid. The header's
+area (305 x 15 um) holds the ingress and AXI registers many times over, so
+its height is set by the tracks.
 
 6.5 Layers, grid and IR drop
 ----------------------------
@@ -517,8 +560,7 @@ slice                      64x28       4        0.8         3.2
 slice, all macros                                           15.2
 top                        256x64      5        2.0         10.0
 block, all macros                                           70.8
-cells, workload activity                                    measured: see
-                                                            runs/
+cells, workload activity                                    not yet run
 =========================  ==========  =======  ==========  ===============
 
 ==========  =======  ===================  =====================
@@ -583,29 +625,40 @@ with the slice constraint set.
 =====================================  ==========================  ==========================
 Port group                             Version 1 (max / min)       Version 2 (max / min)
 =====================================  ==========================  ==========================
-inputs ``req_*``                       400 / 20 ps                 measured: see runs/
-inputs ``dir_rsp_*``, ``fill_*``       400 / 20 ps                 measured: see runs/
-inputs ``wt_done_*``, credits,         400 / 20 ps                 measured: see runs/
+inputs ``req_*``                       400 / 20 ps                 not yet run
+inputs ``dir_rsp_*``, ``fill_*``       400 / 20 ps                 not yet run
+inputs ``wt_done_*``, credits,         400 / 20 ps                 not yet run
 ``inval_*``
-outputs ``rsp_*``                      400 / 0 ps                  measured: see runs/
-outputs ``dir_req_*``, ``ar_*``,       400 / 0 ps                  measured: see runs/
+outputs ``rsp_*``                      400 / 0 ps                  not yet run
+outputs ``dir_req_*``, ``ar_*``,       400 / 0 ps                  not yet run
 ``wt_*``
-outputs credits, ``inval_busy``,       400 / 0 ps                  measured: see runs/
+outputs credits, ``inval_busy``,       400 / 0 ps                  not yet run
 ``idle``, ``evt_*``
 =====================================  ==========================  ==========================
 
 8 Cell counts
 =============
 
-The cell counts are tracked below against the plan.
+The cell counts of the first synthesis (ORFS Yosys, ASAP7 SS, RVT and LVT,
+``runs/2026-12-20-trial.rst``) are compared below with the plan. The top's
+count is its own cells, with the slices as macros.
 
-============  ===============  =====================
-Level         Estimate         First synthesis
-============  ===============  =====================
-slice         25,000           measured: see runs/
-top (own)     17,000           measured: see runs/
-block         117,000          measured: see runs/
-============  ===============  =====================
+=====================  ===========  ===============  ========
+Level                  Estimate     First synthesis  Flops
+=====================  ===========  ===============  ========
+slice, WALK_DEPTH 8    25,000       24,462           7,382
+slice, WALK_DEPTH 16   25,000       35,766           11,409
+top (own)              17,000       34,510           9,150
+block, WALK_DEPTH 8    117,000      132,358
+block, WALK_DEPTH 16   117,000      177,574
+=====================  ===========  ===============  ========
+
+``WALK_DEPTH`` 8 brings the block nearest the plan, and it is the smallest
+depth the parameter set accepts. Even so, the block is still 13% over the
+planned 117,000 cells. The slice is within 2% of its estimate, and the top
+is twice its own. The top's excess is in its flops: the egress queues, the
+three copies of the register set (AHB-Lite registers, holding register and
+the core's copy), and the spine registers of every slice channel.
 
 9 Verification
 ==============
@@ -613,7 +666,13 @@ block         117,000          measured: see runs/
 The walk protocol and the slice pipeline are model-checked at the smallest
 size at which requests collide: one set with more lines than ways, two
 requests to one line, an update and a write-through in flight, interleaved R
-beats, and a fill's tag clear against a pending write-back. The self-checking
-top-level testbench is written from the interface specification. Its runs
-include a sustained workload that measures the hit latency and throughput
-and gives the activity for power.
+beats, and a fill's tag clear against a pending write-back. They found two
+faults in the plan, the order of write-throughs against out-of-order
+directory answers and the release of a walk entry against a request that
+parks on it, and both fixes are rules of the interface specification
+(sections 8.2 and 8.3). The self-checking top-level testbench is written from
+the interface specification. Its runs include a sustained workload that
+measures the hit latency and throughput and gives the activity for power.
+All eleven runs pass, with a hit latency of 8 cycles in every slice, every
+hit accepted over the 400-cycle window and 32 line fetches in flight in the
+cold stream (``runs/2026-12-20-trial.rst``).

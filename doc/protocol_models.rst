@@ -219,7 +219,7 @@ The findings are summarized below. Each counterexample is a testbench case, and
 checks that the counterexample comes back.
 
 ===  ==============  ===================================================  ==========================================
-#    model           case                                                 outcome
+\#   model           case                                                 outcome
 ===  ==============  ===================================================  ==========================================
 1    walk protocol   two write-throughs of one entry leave out of order   fault, fixed (AW_IN_ORDER)
 2    walk protocol   B error while the line's walk still replays          decision
@@ -240,11 +240,12 @@ answered first, or both lookups merge on one directory miss and are answered in
 the other order. Issued in answer order, the second AW reaches the host first
 and the first overwrites it. When the line is evicted and fetched again, a
 lookup returns the first update's value. One AWID keeps B in order, but nothing
-in the architecture plan (section 4, write-through) orders AW against the
-directory answers.
+in the reviewed plan orders AW against the directory answers (design review,
+section 3, M1).
 
 Fix: AW and W leave in the order in which the write-throughs entered the queue
-at edge 5. An entry whose directory answer is back waits for every older entry.
+at edge 5. An entry whose directory answer is back waits for every older entry
+(interface specification, section 8.3).
 
 Testbench case: with the directory pair of a host line evicted, two updates to
 one entry are sent back to back, and the directory's answers are returned in
@@ -297,9 +298,9 @@ later lookup of the evicted line returns the update's value.
 Case: an update to line 0 hits and its write-through is outstanding. A miss on
 line 2 evicts line 0, a lookup of line 0 then misses, and its AR is issued
 before the B returns. The slave reads the old host value, and line 0 is
-installed without the update. This confirms the rule of the architecture plan
-(section 5) that a line fetch waits while the slice has an outstanding
-write-through to the same line.
+installed without the update. This confirms the rule of the interface
+specification (section 8.2, step 3) that a line fetch waits while the slice has
+an outstanding write-through to the same line.
 
 Testbench case: update a line, evict it with misses to its set, then look it
 up, with the slave holding B (and the memory write) of the write-through for 200
@@ -312,13 +313,13 @@ update's value.
 Case: a lookup of line 2 misses, its line is installed and its only parked
 request replays. A second lookup of line 2 reads the tags after the install and
 hits. It reaches edge 4 at the edge where the entry is freed, matches the entry
-in the merge compare, parks behind it and is never answered. The architecture
-plan (section 5) frees an entry after every lookup that read the tags before the
-install has passed edge 4, which does not cover a request that read them after
-the install.
+in the merge compare, parks behind it and is never answered. The reviewed plan
+(design review, section 3, M2) frees an entry after every lookup that read the
+tags before the install has passed edge 4, which does not cover a request that
+read them after the install.
 
 Fix: an entry is freed only when no request of its line is at edge 3, whatever
-its tags read.
+its tags read (interface specification, section 8.2, step 6).
 
 Testbench case: a lookup that misses, then a second lookup of the same line,
 swept from 0 to 8 cycles after the last R beat of the first. Expected: both are
@@ -351,7 +352,7 @@ later, or two cycles later. The lookup reads the SRAM before the update's
 write-back at edge 6. One cycle behind, it needs the merged word from the
 write-back queue. Two cycles behind, it needs the word written one edge
 earlier. With either source removed the lookup answers the old value, which
-confirms both forwarding sources of the architecture plan (section 4).
+confirms both forwarding sources of the interface specification (section 8.1).
 
 Testbench case: an update hit followed by a lookup of the same entry after 0,
 1, 2 and 3 idle cycles, and a second update to the entry at the same gaps.
@@ -361,8 +362,9 @@ returns the value before it as the old entry.
 5 Decisions
 ===========
 
-The choices below are not fixed by the architecture plan. They were taken in the
-models, and the RTL follows them.
+The choices below are not fixed by the reviewed plan. They were taken in the
+models, and the RTL follows them. The interface specification states them in
+sections 8.1, 8.2 and 8.4.
 
 * The directory cache may answer lookups merged on one miss in any order, since
   the fix of section 4.1 makes the slice independent of that order.

@@ -1,0 +1,210 @@
+# ============================================================================
+# Makefile : Bryony-L2P flow, checks and models
+# ============================================================================
+PROJECT   := $(abspath .)
+BUILD     := $(PROJECT)/build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 4
+PYTHON_EXE ?= python3
+SHELL     := /bin/bash
+export PROJECT
+
+# ---- sources ------------------------------------------------------------------
+SLICE_RTL ?= $(PROJECT)/rtl/l2p_pkg.sv \
+             $(sort $(wildcard $(PROJECT)/rtl/lib/*.sv)) \
+             $(sort $(wildcard $(PROJECT)/rtl/slice/*.sv)) \
+             $(PROJECT)/rtl/l2p_slice.sv
+TOP_RTL   ?= $(PROJECT)/rtl/l2p_pkg.sv \
+             $(sort $(wildcard $(PROJECT)/rtl/lib/*.sv)) \
+             $(sort $(wildcard $(PROJECT)/rtl/top/*.sv)) \
+             $(PROJECT)/rtl/l2p_top.sv
+export SLICE_RTL TOP_RTL
+
+# ---- flow ---------------------------------------------------------------------
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so no flop may map to it. The scan flops stay free
+# for repair to size.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+            NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(2)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamps  = $(BUILD)/$(1)/stamps
+openroad_run = openroad -exit -no_init -threads $(THREADS) -no_splash
+
+SYNTH_STEPS     := do-yosys-canonicalize do-yosys do-1_synth
+FLOORPLAN_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+                   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+GPLACE_STEPS    := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+PLACE_STEPS     := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+LIB_FILES  = flow/lib/floorplan.tcl flow/lib/stage_hash.sh
+
+# One stage of one level. Its fingerprint covers the content of its inputs and
+# its part of config.mk, so the stage reruns only when one of them changed. A
+# stage after synthesis takes the netlist, the SDC and any block views as inputs.
+# $(1) level, $(2) stage, $(3) config section, $(4) stage before, $(5) inputs, $(6) steps
+define stage
+$(call stamps,$(1))/$(2).hash: FORCE $(4)
+	@STAGE_SETTINGS="$(DONT_USE)" flow/lib/stage_hash.sh $$@ flow/$(1)/config.mk $(3) $(5)
+
+$(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash
+	@mkdir -p $(BUILD)/flow
+	@start=$$$$(date +%s); \
+	$(call orfs,$(1),$(6)) && \
+	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s $$$$(date -u +%H:%M)" >> $(BUILD)/flow/timings.txt
+	@touch $$@
+endef
+
+# ---- slice ----------------------------------------------------------------------
+SLICE_SDC := constraints/l2p_slice.func.sdc constraints/l2p_slice.shift.sdc
+
+$(eval $(call stage,l2p_slice,synth,synthesis,,$(SLICE_RTL) $(SLICE_SDC),$(SYNTH_STEPS)))
+$(eval $(call stage,l2p_slice,floorplan,floorplan,$(call stamps,l2p_slice)/synth.done,$(call results,l2p_slice)/1_2_yosys.v \
+  $(SLICE_SDC) flow/l2p_slice/pins.tcl flow/l2p_slice/macros.tcl flow/l2p_slice/pdn.tcl flow/lib/scan_swap.tcl $(LIB_FILES),$(FLOORPLAN_STEPS)))
+$(eval $(call stage,l2p_slice,gplace,placement,$(call stamps,l2p_slice)/floorplan.done,$(call stamps,l2p_slice)/floorplan.hash \
+  flow/lib/scan_stitch.tcl flow/lib/global_place.tcl flow/lib/connect.tcl $(LIB_FILES),$(GPLACE_STEPS)))
+$(eval $(call stage,l2p_slice,place,placement,$(call stamps,l2p_slice)/gplace.done,$(call stamps,l2p_slice)/gplace.hash \
+  flow/lib/connect.tcl $(LIB_FILES),$(PLACE_STEPS)))
+
+# ---- slice abstract ---------------------------------------------------------------
+# One session per corner, from the SDC without a driving cell.
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The kit's releases of each group, as the platform names them.
+LIB_GROUPS    := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                 SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
+corner_libs    = $(foreach group,$(LIB_GROUPS),$(foreach vt,RVT LVT,$(PLATFORM_LIBS)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group)))) \
+                 $(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram7_64x28.lib
+ABSTRACT      := $(BUILD)/l2p_slice/abstract
+
+$(ABSTRACT)/l2p_slice.lef: $(call stamps,l2p_slice)/place.done flow/lib/abstract.tcl
+	@mkdir -p $(ABSTRACT)
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
+	  L2P_ABSTRACT=1 CORNER=$$corner LIBS="$$libs" ODB=$(call results,l2p_slice)/3_place.odb \
+	    SDC=constraints/l2p_slice.func.sdc OUT=$(ABSTRACT) \
+	    $(openroad_run) -log $(ABSTRACT)/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	done
+
+# ---- top ------------------------------------------------------------------------
+TOP_SDC := constraints/l2p_top.func.sdc constraints/l2p_top.shift.sdc
+
+$(eval $(call stage,l2p_top,synth,synthesis,$(ABSTRACT)/l2p_slice.lef,$(TOP_RTL) $(TOP_SDC) \
+  $(ABSTRACT)/l2p_slice.lef $(ABSTRACT)/l2p_slice_SS.lib,$(SYNTH_STEPS)))
+$(eval $(call stage,l2p_top,floorplan,floorplan,$(call stamps,l2p_top)/synth.done,$(call results,l2p_top)/1_2_yosys.v \
+  $(TOP_SDC) $(ABSTRACT)/l2p_slice.lef $(ABSTRACT)/l2p_slice_SS.lib flow/l2p_top/pins.tcl flow/l2p_top/macros.tcl flow/l2p_top/pdn.tcl flow/lib/scan_swap.tcl $(LIB_FILES),$(FLOORPLAN_STEPS)))
+$(eval $(call stage,l2p_top,gplace,placement,$(call stamps,l2p_top)/floorplan.done,$(call stamps,l2p_top)/floorplan.hash \
+  flow/lib/scan_stitch.tcl flow/lib/global_place.tcl flow/lib/connect.tcl $(LIB_FILES),$(GPLACE_STEPS)))
+$(eval $(call stage,l2p_top,place,placement,$(call stamps,l2p_top)/gplace.done,$(call stamps,l2p_top)/gplace.hash \
+  flow/lib/connect.tcl $(LIB_FILES),$(PLACE_STEPS)))
+
+# ---- placed timing and pictures ---------------------------------------------------
+# SS with the SDC's derates and uncertainty, worst paths grouped by unit.
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              fakeram_256x128.lef fakeram7_64x28.lef fakeram_256x64.lef)
+
+$(BUILD)/flow/%_place_timing.rpt: $(BUILD)/%/stamps/place.done constraints/%.func.sdc flow/lib/report.tcl flow/lib/image.py
+	@mkdir -p $(BUILD)/flow
+	LEVEL=$* ODB=$(call results,$*)/3_place.odb SDC=constraints/$*.func.sdc \
+	  LIBS="$(call corner_libs,SS) $(PLATFORM_LIBS)/fakeram_256x64.lib $(wildcard $(ABSTRACT)/l2p_slice_SS.lib)" \
+	  DEF=$(BUILD)/flow/$*_place.def OUT=$@ \
+	  $(openroad_run) -log $(BUILD)/flow/$*_report.log flow/lib/report.tcl > /dev/null
+	$(PYTHON_EXE) flow/lib/image.py $(BUILD)/flow/$*_place.def $(BUILD)/flow/$*_place.png \
+	  $(KIT_LEFS) $(wildcard $(ABSTRACT)/l2p_slice.lef)
+	@head -3 $@
+
+# Trial global route of each placed level, for congestion; the database is not kept.
+congestion: $(call stamps,l2p_slice)/place.done $(call stamps,l2p_top)/place.done
+	ODB=$(call results,l2p_slice)/3_place.odb LIBS="$(call corner_libs,SS)" TOP_LAYER=M6 \
+	  REPORT=$(BUILD)/flow/l2p_slice_congestion.rpt \
+	  $(openroad_run) -log $(BUILD)/flow/l2p_slice_congestion.log flow/lib/congestion.tcl > /dev/null
+	ODB=$(call results,l2p_top)/3_place.odb TOP_LAYER=M7 REPORT=$(BUILD)/flow/l2p_top_congestion.rpt \
+	  LIBS="$(call corner_libs,SS) $(PLATFORM_LIBS)/fakeram_256x64.lib $(ABSTRACT)/l2p_slice_SS.lib" \
+	  $(openroad_run) -log $(BUILD)/flow/l2p_top_congestion.log flow/lib/congestion.tcl > /dev/null
+	@grep -h "^Total " $(BUILD)/flow/l2p_slice_congestion.log $(BUILD)/flow/l2p_top_congestion.log | tail -2
+
+# ---- targets --------------------------------------------------------------------
+.PHONY: all synth floorplan place synth-slice floorplan-slice place-slice synth-top floorplan-top \
+        place-top abstract congestion ci-flow check-floorplan check-placed check-cases early model ci FORCE
+
+all: place
+
+synth:          synth-slice synth-top
+floorplan:      floorplan-slice floorplan-top
+place:          place-slice place-top
+
+synth-slice:     $(call stamps,l2p_slice)/synth.done
+floorplan-slice: $(call stamps,l2p_slice)/floorplan.done
+place-slice:     $(call stamps,l2p_slice)/place.done $(BUILD)/flow/l2p_slice_place_timing.rpt
+abstract:        $(ABSTRACT)/l2p_slice.lef
+synth-top:       $(call stamps,l2p_top)/synth.done
+floorplan-top:   $(call stamps,l2p_top)/floorplan.done
+place-top:       $(call stamps,l2p_top)/place.done $(BUILD)/flow/l2p_top_place_timing.rpt
+
+# ---- checks -----------------------------------------------------------------------
+# The slice through global placement, held to its constraints, macros and supplies.
+ci-flow: $(call stamps,l2p_slice)/gplace.done
+	@full=1; for sdc in $(SLICE_SDC); do \
+	  log=$(BUILD)/flow/check_flow_$$(basename $$sdc .sdc).log; \
+	  LEVEL=l2p_slice ODB=$(call results,l2p_slice)/3_3_place_gp.odb SDC=$$sdc FULL=$$full \
+	    LIBS="$(call corner_libs,SS)" $(openroad_run) -log $$log scripts/check_flow.tcl > /dev/null \
+	    || { grep "CHECK FAIL\|: FAIL" $$log; exit 1; }; \
+	  grep "^check_flow" $$log; full=0; \
+	done
+	@LEVEL=l2p_slice ODB=$(call results,l2p_slice)/2_floorplan.odb GRID=1 \
+	  $(openroad_run) -log $(BUILD)/flow/check_flow_grid.log scripts/check_flow.tcl > /dev/null \
+	  || { grep "CHECK FAIL\|: FAIL" $(BUILD)/flow/check_flow_grid.log; exit 1; }
+	@grep "^check_flow" $(BUILD)/flow/check_flow_grid.log
+
+# The placed slice in CI; the placed slice and top, with their grids, after a
+# whole placement.
+check-floorplan: $(call stamps,l2p_slice)/place.done
+	@LEVEL=l2p_slice ODB=$(call results,l2p_slice)/3_place.odb CONFIG=flow/l2p_slice/config.mk \
+	  $(openroad_run) -log $(BUILD)/flow/check_floorplan_l2p_slice.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep "CHECK FAIL\|: FAIL" $(BUILD)/flow/check_floorplan_l2p_slice.log; exit 1; }
+	@grep "^check_floorplan" $(BUILD)/flow/check_floorplan_l2p_slice.log
+
+check-placed: $(call stamps,l2p_slice)/place.done $(call stamps,l2p_top)/place.done
+	@for level in l2p_slice l2p_top; do \
+	  log=$(BUILD)/flow/check_placed_$$level.log; \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb CONFIG=flow/$$level/config.mk \
+	    $(openroad_run) -log $$log scripts/check_floorplan.tcl > /dev/null \
+	    || { grep "CHECK FAIL\|: FAIL" $$log; exit 1; }; \
+	  grep "^check_floorplan" $$log; \
+	  log=$(BUILD)/flow/check_grid_$$level.log; \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb GRID=1 \
+	    $(openroad_run) -log $$log scripts/check_flow.tcl > /dev/null \
+	    || { grep "CHECK FAIL\|: FAIL" $$log; exit 1; }; \
+	  grep "^check_flow" $$log; \
+	done
+
+early: $(call stamps,l2p_slice)/place.done $(call stamps,l2p_top)/synth.done
+	signoff run signoff/l2p_slice.toml --early $(call results,l2p_slice)/3_place.odb
+	signoff run signoff/l2p_top.toml --early $(if $(wildcard $(call stamps,l2p_top)/place.done),$(call results,l2p_top)/3_place.odb,$(call results,l2p_top)/1_2_yosys.v)
+
+model:
+	$(MAKE) -C model
+
+ci: ci-flow check-floorplan check-cases early
+
+# ---- check cases ------------------------------------------------------------------
+# Each check must fail on its bad input in tests/cases. The floorplan case starts
+# from the legally placed slice, which passes, so each failure is the case's own.
+check-cases: $(call stamps,l2p_slice)/place.done
+	@mkdir -p $(BUILD)/flow/cases
+	@LEVEL=l2p_slice ODB=$(call results,l2p_slice)/3_3_place_gp.odb SDC=tests/cases/l2p_slice.unmatched.sdc FULL=0 \
+	  LIBS="$(call corner_libs,SS)" $(openroad_run) -log $(BUILD)/flow/cases/unmatched.log scripts/check_flow.tcl > /dev/null \
+	  && { echo "check_flow passed a bad SDC"; exit 1; } \
+	  || grep -q "req_vaild matches nothing" $(BUILD)/flow/cases/unmatched.log
+	@echo "check_flow fails on tests/cases/l2p_slice.unmatched.sdc, as it must"
+	@ODB=$(call results,l2p_slice)/3_place.odb OUT=$(BUILD)/flow/cases/bad_floorplan.odb \
+	  $(openroad_run) -log $(BUILD)/flow/cases/bad_floorplan_make.log tests/cases/l2p_slice.bad_floorplan.tcl > /dev/null
+	@LEVEL=l2p_slice ODB=$(BUILD)/flow/cases/bad_floorplan.odb CONFIG=flow/l2p_slice/config.mk \
+	  $(openroad_run) -log $(BUILD)/flow/cases/bad_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	  && { echo "check_floorplan passed a bad floorplan"; exit 1; } \
+	  || { grep -q "expected MY" $(BUILD)/flow/cases/bad_floorplan.log && \
+	       grep -q "pin req_valid on the right edge" $(BUILD)/flow/cases/bad_floorplan.log && \
+	       grep -q "inside the keep-out" $(BUILD)/flow/cases/bad_floorplan.log; }
+	@echo "check_floorplan fails on tests/cases/l2p_slice.bad_floorplan.tcl, as it must"

@@ -1,0 +1,48 @@
+# ============================================================================
+# l2p_slice.func.sdc : map-cache slice, functional mode
+# ============================================================================
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# ---- core clock -------------------------------------------------------------
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ---- on-chip variation ------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so their own arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+
+# ---- test controls ------------------------------------------------------------
+# Scan shift is timed in its own mode, so both test controls are held low here.
+# The flow (L2P_FLOW) leaves them free, so that its repair sees shift paths too.
+if {![info exists ::env(L2P_FLOW)]} {
+  # functional mode: every scan flop takes D
+  set_case_analysis 0 [get_ports scan_en]
+  # functional mode: test bypasses off
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ---- drivers and loads --------------------------------------------------------
+# The abstract's views leave the driver out, since write_timing_model would
+# count it into every arc of the model.
+if {![info exists ::env(L2P_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ---- spine interface, budgets version 1 -----------------------------------------
+set outside [at_mean_arrival clk]
+set data_inputs [all_inputs -no_clocks]
+
+set_input_delay  {*}$outside -max 400 $data_inputs
+set_input_delay  {*}$outside -min 20  $data_inputs
+set_output_delay {*}$outside -max 400 [all_outputs]
+set_output_delay {*}$outside -min 0   [all_outputs]

@@ -1,0 +1,37 @@
+# ============================================================================
+# pdn.tcl : top power grid, chip grid on M8 and M9
+# ============================================================================
+
+# ---- supplies -------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- core grid --------------------------------------------------------------------
+# Rails and M5/M6 straps feed the spine's cells; M7 straps reach down to the
+# slices' M6 pins; M8 and M9 carry the chip grid, and the M9 straps are the
+# top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 20.00 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 20.00 -offset 4.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ---- slices -------------------------------------------------------------------------
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells l2p_slice -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ---- directory SRAMs ----------------------------------------------------------------
+define_pdn_grid -name directory -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid directory -layers {M4 M5}

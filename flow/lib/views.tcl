@@ -1,0 +1,49 @@
+# ============================================================================
+# views.tcl : hand-off views of a routed level, one corner
+# ============================================================================
+# Environment: CORNER, LIBS, ODB, SDC, OUT. A session holds one corner only,
+# because with several loaded every Liberty view gets the slow clock-to-output.
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+set design [[ord::get_db_block] getName]
+
+# ---- parasitics ----------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+set spef $::env(OUT)/$design.spef
+if {$::env(CORNER) eq "SS"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+# ---- constraints against the built tree --------------------------------------------
+# L2P_ABSTRACT keeps set_driving_cell out, since write_timing_model would
+# count the driver into every arc of the model.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ---- timing model ---------------------------------------------------------------------
+write_timing_model -library_name ${design}_$::env(CORNER) $::env(OUT)/${design}_$::env(CORNER).lib
+
+# ---- layout views, netlist and constraints ----------------------------------------------
+if {$::env(CORNER) eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.lef
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(OUT)/$design.v
+  write_sdc -no_timestamp $::env(OUT)/$design.sdc
+}

@@ -1,0 +1,110 @@
+# Bryony-L2P top level: sign-off configuration
+
+include = "signoff/l2p_top.limits.toml"
+design  = "design.json"
+
+[vars]
+abstract = "build/l2p_slice/abstract"
+
+[files]
+synth = "build/l2p_top/results/asap7/l2p_top/base/1_2_yosys.v"
+odb   = "build/l2p_top/results/asap7/l2p_top/base/6_final.odb"
+gds   = "build/l2p_top/results/asap7/l2p_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2p_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2p_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# Hardened slice, its views from the slice's own flow
+[[macro]]
+name = "l2p_slice"
+lef  = "$abstract/l2p_slice.lef"
+gds  = "build/l2p_slice/results/asap7/l2p_slice/base/6_final.gds"
+lib  = { slow = "$abstract/l2p_slice_SS.lib", typical = "$abstract/l2p_slice_TT.lib", fast = "$abstract/l2p_slice_FF.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top's chains after global placement"
+
+# Ports that the specification gives no budget in functional mode: scan, test
+# controls, clocks and resets. Scan keeps the AXI budget; the resets are timed by
+# their set_max_delay alone.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "hresetn"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# ---- clk and hclk crossings ------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously and is released on clk through u_reset_sync, and through u_reset_sync_south for the rsp_valid gate"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift the tester holds rst_n high; the reset synchronizer's flops are off the chains"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_regs.*"]
+reason = "the AHB-Lite slave takes hresetn directly as a synchronous reset of hclk, so that an access in the first cycle after it is taken; the fabric deasserts it on hclk, and it is bounded at one core period"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn", "u_ahb_regs.copy_request*", "u_ahb_regs.status_ack*", "u_control.copy_ack*", "u_control.status_toggle*"]
+reason = "the fabric reset's view in clk and the handshakes of the configuration transfer and the status return, each through a two-stage l2p_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.hold_*"]
+reason = "the holding register stays still while copy_request is up; the core copies it only after the request passes u_control.u_copy_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.status_accepting*", "u_control.status_busy*", "u_control.status_need_copy*", "u_control.status_err_*"]
+reason = "the status word changes only with status_toggle; the fabric side loads it after u_ahb_regs.u_status_sync has seen the toggle"
