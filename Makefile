@@ -187,7 +187,6 @@ early: $(call stamps,l2p_slice)/place.done $(call stamps,l2p_top)/synth.done
 model:
 	$(MAKE) -C model
 
-ci: ci-flow check-floorplan check-cases early
 
 # ---- check cases ------------------------------------------------------------------
 # Each check must fail on its bad input in tests/cases. The floorplan case starts
@@ -208,3 +207,68 @@ check-cases: $(call stamps,l2p_slice)/place.done
 	       grep -q "pin req_valid on the right edge" $(BUILD)/flow/cases/bad_floorplan.log && \
 	       grep -q "inside the keep-out" $(BUILD)/flow/cases/bad_floorplan.log; }
 	@echo "check_floorplan fails on tests/cases/l2p_slice.bad_floorplan.tcl, as it must"
+
+# ---- own scripts ------------------------------------------------------------------
+SLICE_PLACED := $(call results,l2p_slice)/3_place.odb
+SLICE_CHAINS := $(call results,l2p_slice)/scan_parity.txt
+
+reset-xcheck:
+	$(PYTHON_EXE) scripts/reset_xcheck --work $(BUILD)/checks/reset_xcheck
+
+scan-shift-slice: $(call stamps,l2p_slice)/place.done
+	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $(SLICE_PLACED) --chains $(SLICE_CHAINS) \
+	  --simulator verilator --work $(BUILD)/checks/scan_shift/l2p_slice
+
+flat-timing:
+	scripts/flat_timing
+
+check-targets:
+	scripts/check_targets
+
+# The broken chain and the patched reset must each fail their script.
+own-cases: $(call stamps,l2p_slice)/place.done
+	@mkdir -p $(BUILD)/checks/cases
+	@SCAN_BREAK_IN=$(SLICE_PLACED) SCAN_BREAK_OUT=$(BUILD)/checks/cases/broken.odb \
+	  $(openroad_run) -log $(BUILD)/checks/cases/broken_make.log tests/cases/scan_broken_chain.tcl > /dev/null
+	@$(PYTHON_EXE) scripts/scan_shift_sim --netlist $(BUILD)/checks/cases/broken.odb --chains $(SLICE_CHAINS) \
+	  --simulator verilator --work $(BUILD)/checks/cases/scan_shift > $(BUILD)/checks/cases/broken.log 2>&1 \
+	  && { echo "scan_shift_sim passed a broken chain"; exit 1; } \
+	  || grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(BUILD)/checks/cases/broken.log
+	@echo "scan_shift_sim fails on tests/cases/scan_broken_chain.tcl, as it must"
+	@rm -rf $(BUILD)/checks/cases/reset_root && mkdir -p $(BUILD)/checks/cases/reset_root
+	@cp -r rtl design.json $(BUILD)/checks/cases/reset_root/
+	@patch -s -p1 -d $(BUILD)/checks/cases/reset_root < tests/cases/reset_input_count.patch
+	@$(PYTHON_EXE) scripts/reset_xcheck l2p_slice --root $(BUILD)/checks/cases/reset_root \
+	  --work $(BUILD)/checks/cases/reset_xcheck > $(BUILD)/checks/cases/reset.log 2>&1 \
+	  && { echo "reset_xcheck passed a flop without reset"; exit 1; } \
+	  || grep -q "^[0-9]* passed, [1-9][0-9]* failed" $(BUILD)/checks/cases/reset.log
+	@echo "reset_xcheck fails on tests/cases/reset_input_count.patch, as it must"
+
+# ---- continuous integration ---------------------------------------------------------
+# The bench, its mutants and the lock for both levels run beside the slice flow.
+# Each part leaves a result file, and the closing line counts them.
+CI_PHYSICAL := ci-flow check-floorplan check-cases early scan-shift-slice own-cases
+
+ci-function-%:
+	@mkdir -p $(BUILD)/ci
+	@if signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$* \
+	    > $(BUILD)/ci/function_$*.log 2>&1; \
+	  then echo pass > $(BUILD)/ci/function_$*.result; else echo fail > $(BUILD)/ci/function_$*.result; fi
+	@cat $(BUILD)/ci/function_$*.log
+
+ci-step-%:
+	@mkdir -p $(BUILD)/ci
+	@if $(MAKE) --no-print-directory $*; then echo pass > $(BUILD)/ci/$*.result; \
+	  else echo fail > $(BUILD)/ci/$*.result; fi
+
+ci-physical:
+	@for step in $(CI_PHYSICAL); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci:
+	@rm -rf $(BUILD)/ci
+	@$(MAKE) --no-print-directory -j4 ci-function-l2p_slice ci-function-l2p_top ci-physical ci-step-reset-xcheck
+	@cd $(BUILD)/ci && for result in *.result; do echo "$$(cat $$result): $${result%.result}"; done
+	@cd $(BUILD)/ci && echo "$$(grep -l pass *.result | wc -l) passed, $$(grep -l fail *.result | wc -l) failed"
+	@! grep -q fail $(BUILD)/ci/*.result
+
+.PHONY: reset-xcheck scan-shift-slice flat-timing check-targets own-cases ci-physical

@@ -1,0 +1,96 @@
+==========
+Run table
+==========
+
+Each row is one run of the flow that decided something. Timing is at SS (0.63 V, 100 C) with 5% OCV
+and 35 ps setup uncertainty, ideal clocks and parasitics estimated from placement, unless the stage
+says otherwise. Overflow is from a trial global route of the placed database. The record of each run
+is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 9 9 9 9 8 12 21
+
+   * - Level
+     - RTL
+     - Stage
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - l2p_slice
+     - 15:05, depth 16
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,778 (Liberty)
+     - ``2026-12-20-trial.rst``
+   * - l2p_slice
+     - 15:50, depth 8
+     - placement
+     - +104.3
+     - 0
+     - +30.3
+     - \-
+     - \-
+     - \-
+     - ``2026-12-20-trial.rst``
+   * - l2p_top
+     - 16:10
+     - placement
+     - -783.0
+     - -75,079
+     - -10.1
+     - 0
+     - \-
+     - \-
+     - ``2026-12-20-top-timing.rst``
+   * - l2p_top
+     - 17:25
+     - placement
+     - -215.9
+     - -5,843
+     - -9.3
+     - \-
+     - \-
+     - \-
+     - ``2026-12-20-top-timing.rst``
+   * - l2p_top
+     - 17:58
+     - placement
+     - -36.6
+     - -36.6
+     - -8.5
+     - 0
+     - \-
+     - \-
+     - ``2026-12-20-top-timing.rst``
+   * - l2p_slice
+     - 17:23 (commit 590e509)
+     - placement
+     - +71.8
+     - 0
+     - +37.8
+     - 0
+     - \-
+     - 10,642 in core of 21,196
+     - ``2026-12-20-trial.rst``
+   * - l2p_top
+     - commit 590e509
+     - placement
+     - +5.6
+     - 0
+     - -8.8
+     - 0
+     - \-
+     - \-
+     - ``2026-12-20-trial.rst``
+
+Hold figures before the clock tree use ideal clocks and carry no weight. DRC is counted only after
+detailed routing, which has not run on the committed RTL.
