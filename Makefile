@@ -26,7 +26,7 @@ export SLICE_RTL TOP_RTL
 # for repair to size.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base

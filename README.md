@@ -8,19 +8,41 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Placed slice](runs/img/l2p_slice_place.png)
+![Placed top level: four slices around the spine and its directory SRAM column](runs/img/l2p_top_place.png)
 
-**Status: not signed off.** Both levels are placed. Clock trees, routing, GDS and the whole
-sign-off run are open (section "Open items").
+**Status: not signed off.** Both levels are synthesized, scan-stitched and placed on their designed
+floorplans, and meet the clock at placement. Clock trees, routing, GDS, the whole sign-off run,
+flat timing with extracted parasitics and the IR-drop analysis have not run yet (section "Open items").
+The figures below come from commit 590e509 and the runs recorded in `runs/2026-12-20-trial.rst`.
 
 ## Targets and measured results
 
-The table gives each target of the requirements beside the figure measured so far, and the run
-that measured it. Runs are recorded in `runs/`.
+The table gives each target of the requirements beside the figure measured so far. Timing figures
+are at placement (SS, 5% OCV, 35 ps uncertainty, ideal clocks, parasitics estimated from placement)
+and rest on the typical-only SRAM model, so they are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock | 1176 ps at SS | see below | |
+| target | limit | measured | status | run |
+|---|---|---|---|---|
+| core clock, slice | 1176 ps at SS | WNS +71.8 ps, TNS 0 | met at placement | 2026-12-20-trial |
+| core clock, top | 1176 ps at SS | WNS +5.6 ps, TNS 0 | met at placement | 2026-12-20-trial |
+| hold | 10 ps uncertainty, SS and FF | not timed (no clock tree) | open | |
+| hit latency, worst slice | at most 9 cycles | 8 cycles | met | bench `+test=workload` |
+| hit throughput | one request per cycle | 100% of cycles accepted | met | bench `+test=workload` |
+| walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | 2026-12-20-trial |
+| line fetches in flight | 4 x WALK_DEPTH | 32 | met | bench `+test=cold` |
+| total cells | about 117,000 | 133,847 placed | missed (pending) | 2026-12-20-trial |
+| SRAM macros | 37 | 37 | met | 2026-12-20-trial |
+| slice outline | 1:1.3, tall | 129.60 x 168.48 um, 1.300 | met | 2026-12-20-trial |
+| slice utilization | 53%, on the routed slice | 50.2% placed | open (not routed) | 2026-12-20-trial |
+| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | 2026-12-20-trial |
+| SLVT share | at most 25% per level | 0% at both levels | met | 2026-12-20-trial |
+| routing layers | slice M1-M6, top M1-M7 | not routed | open | |
+| static IR drop | 1% slice, 2% top | not run | open | |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,867, top 22 chains | met at placement | 2026-12-20-trial |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | in the SDC, met at placement | open (not routed) | 2026-12-20-trial |
+| mutants | 26 of 30 and 14 of 20 | top pass, slice 22 of 30 | missed (pending) | 2026-12-20-trial |
+| flat timing, four contexts | no negative slack after one rebudget | not run with extracted parasitics | open | |
+| DRC and LVS | no class beyond a stock block's | not run | open | |
 
 ## Layout of the repository
 
@@ -56,3 +78,18 @@ the bad-input cases of the own checks, and `signoff run --early` on both levels.
 `make` builds both levels through placement; `make model` runs the protocol models.
 
 ## Open items
+
+Closed: the specification (`doc/`), the protocol models, the RTL of both levels with the testbench
+and reference model (all runs pass), the constraints of both modes, and both levels through
+placement with their floorplan, scan and target checks.
+
+Open, in the order they will be worked:
+
+- clock trees, routing, GDS and the hand-off views of both levels, then the whole `signoff run`;
+- flat timing with extracted parasitics in all four contexts, and the single rebudget of the slice
+  constraints (version 2 of the budgets);
+- the slice's mutant survivors (22 of 30 caught, bar 26), listed in `signoff/pending`;
+- the total cell count, 13% over the plan with WALK_DEPTH at its floor, listed in `signoff/pending`;
+- coverage in CI and the RTL freeze.
+
+`signoff/pending` lists every miss that is known, with its figure.
