@@ -160,7 +160,7 @@ run record. A cover marked planned has not yet run.
 2 Findings on the fixed plan
 ============================
 
-The fixed plan was reviewed again in the same way. The five cases below held
+A second reading of the fixed plan found the five cases below. Each held
 for it, and their fixes are now part of the specification.
 
 .. list-table::

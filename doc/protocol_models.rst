@@ -240,7 +240,7 @@ answered first, or both lookups merge on one directory miss and are answered in
 the other order. Issued in answer order, the second AW reaches the host first
 and the first overwrites it. When the line is evicted and fetched again, a
 lookup returns the first update's value. One AWID keeps B in order, but nothing
-in the reviewed plan orders AW against the directory answers (design review,
+in the plan orders AW against the directory answers (design review,
 section 3, M1).
 
 Fix: AW and W leave in the order in which the write-throughs entered the queue
@@ -313,7 +313,7 @@ update's value.
 Case: a lookup of line 2 misses, its line is installed and its only parked
 request replays. A second lookup of line 2 reads the tags after the install and
 hits. It reaches edge 4 at the edge where the entry is freed, matches the entry
-in the merge compare, parks behind it and is never answered. The reviewed plan
+in the merge compare, parks behind it and is never answered. The plan
 (design review, section 3, M2) frees an entry after every lookup that read the
 tags before the install has passed edge 4, which does not cover a request that
 read them after the install.
@@ -362,7 +362,7 @@ returns the value before it as the old entry.
 5 Decisions
 ===========
 
-The choices below are not fixed by the reviewed plan. They were taken in the
+The choices below are not fixed by the plan. They were taken in the
 models, and the RTL follows them. The interface specification states them in
 sections 8.1, 8.2 and 8.4.
 
