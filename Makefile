@@ -272,3 +272,4 @@ ci:
 	@! grep -q fail $(BUILD)/ci/*.result
 
 .PHONY: reset-xcheck scan-shift-slice flat-timing check-targets own-cases ci-physical
+include flow/backend.mk
