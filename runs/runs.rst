@@ -72,6 +72,16 @@ is named in the last column.
      - \-
      - ``2026-12-20-top-timing.rst``
    * - l2p_slice
+     - 15:50, depth 8
+     - final (routed, GDS)
+     - +16.5
+     - 0
+     - +0.6 (global route)
+     - 0
+     - 0 (router)
+     - \-
+     - ``2026-12-20-slice-route.rst``
+   * - l2p_slice
      - 17:23 (commit 590e509)
      - placement
      - +71.8
@@ -92,5 +102,5 @@ is named in the last column.
      - \-
      - ``2026-12-20-trial.rst``
 
-Hold figures before the clock tree use ideal clocks and carry no weight. DRC is counted only after
-detailed routing, which has not run on the committed RTL.
+Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
+detailed router's own violations. The routed slice carries the RTL of 15:50, not the committed one.
