@@ -55,3 +55,18 @@ reason = "the flow swaps every flop for its scan twin and stitches four chains a
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice has no test bypass; the port keeps the slice's pin list equal to the top's"
+
+# Entry indices are five bits wide for WALK_DEPTH up to 24; at 8 the top two are constant
+[[allow]]
+what   = "constant_output"
+names  = ["ar_id[3]", "ar_id[4]", "dir_req_id[3]", "dir_req_id[4]", "rsp_data[4]"]
+reason = "ar_id and dir_req_id carry a walk-entry index sized for WALK_DEPTH up to 24, whose top bits are 0 at 8; rsp_data[4] is the MALFORMED status bit, which only the spine's request check answers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dir_rsp_id[3]", "dir_rsp_id[4]", "fill_id[3]", "fill_id[4]"]
+reason = "the returned IDs echo the walk-entry index sized for WALK_DEPTH up to 24; at 8 the spine never returns the top two bits set"
+
+# The bench holds the spine's RTL, whose directory SRAM needs its model here
+[[macro]]
+name = "fakeram_256x64"
