@@ -58,6 +58,7 @@
       "+test=rst_fabric",
       "+test=errors",
       "+test=sets",
+      "+test=limits",
       "+test=random +seed=2"
     ]
   },

@@ -47,6 +47,7 @@
       "+test=rst_fabric",
       "+test=errors",
       "+test=sets",
+      "+test=limits",
       "+test=random +seed=2"
     ]
   },

@@ -850,6 +850,7 @@ module l2p_tb;
       "errors":     test_errors();
       "random":     test_random();
       "sets":       test_sets();
+      "limits":     test_limits();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

@@ -60,6 +60,7 @@ module l2p_tb_axi_slave (
   int unsigned b_error_per_1000    = 0;
   bit          hold_lines          = 0;
   int unsigned exokay_pct          = 0;
+  int unsigned beat_gap            = 0;
 
   // one-shot directed errors
   bit              force_line_error     = 0;
@@ -199,6 +200,14 @@ module l2p_tb_axi_slave (
 
   function automatic int unsigned dir_reads_of(longint unsigned key);
     return dir_read_count.exists(key) ? dir_read_count[key] : 0;
+  endfunction
+
+  // Beats of a line fetch taken so far, -1 when no fetch of the line is open
+  function automatic int beats_taken(longint unsigned key);
+    foreach (reads[i])
+      if (reads[i].kind != KIND_DIR && line_key(reads[i].table_id, reads[i].ns, reads[i].line) == key)
+        return int'(reads[i].sent);
+    return -1;
   endfunction
 
   function automatic int held_count();
@@ -415,6 +424,10 @@ module l2p_tb_axi_slave (
       interleaved_beats++;
     current_id   = t.id;
     current_busy = (t.sent + 1 < t.beats);
+
+    // spaced beats of host lines keep each quarter of the line alone for a while
+    if (beat_gap != 0 && t.kind == KIND_HOST && t.sent + 1 < t.beats)
+      reads[chosen].ready_cycle = now + beat_gap;
     beat_address = (t.kind == KIND_DIR) ? t.address : t.address + 48'(16 * t.sent);
     m_axi_rvalid <= 1;
     m_axi_rid    <= t.id;

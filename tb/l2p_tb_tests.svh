@@ -584,7 +584,7 @@
     // every line in its own directory set, so that no pointer pair is replaced
     for (int i = 0; i < 48; i++) begin
       logic [30:0] line;
-      ns = (i % 2) ? ns_b : ns_a;
+      ns = ((i + i / 4) % 2) ? ns_b : ns_a;
       ns_of.push_back(ns);
       line = fresh_line(ns, 2'(i), 6'(fresh_set(2'(i))), (i % 5 == 4) ? KIND_FLASH : KIND_HOST);
       while (dir_set_used.exists(dir_set_of(ns, line[30:11])))
@@ -1265,4 +1265,171 @@
     join
     wait_quiet();
     check_counters("end of run");
+  endtask
+
+  // ==========================================================================
+  // limits: parking limits, the page store, write-through failures, fetch order
+  // ==========================================================================
+  // Every queued request taken by the ingress, or 3,000 cycles gone
+  task automatic wait_presented();
+    longint unsigned start;
+    start = now;
+    while ((drive_queue.size() > 0 || presenting) && now - start < 3000)
+      @(posedge clk);
+  endtask
+
+  task automatic test_limits();
+    logic [3:0]  ns;
+    logic [5:0]  sets[8];
+    logic [30:0] lines[$];
+    logic [30:0] target;
+    logic [30:0] other;
+    logic [30:0] resident[4][4];
+    logic [3:0]  set_ns[4];
+    logic [30:0] miss[4];
+    logic [30:0] beside[4];
+    logic [3:0]  entry[4];
+    int unsigned id;
+    int unsigned updated[4];
+    int unsigned probe[4];
+    int          chosen[4];
+    longint unsigned key;
+
+    latency_bound          = 20000;
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 24;
+    u_axi.interleave       = 1;
+
+    // Walk entry k parks 16 requests of a stream and no more, for every k. Eight
+    // parked updates of another line, in entry 0 (1 when k is 0), hold the lower
+    // half of the page store, so the stream's own updates take the upper half, in
+    // its first or its last 8 records.
+    phase("parked records at the limit");
+    for (int k = 0; k < 8; k++)
+      sets[k] = 6'(fresh_set(2'(0)));
+    for (int k = 0; k < 8; k++)
+      for (int half = 0; half < 2; half++) begin
+        ns = 4'($urandom);
+        lines.delete();
+        for (int i = 0; i + 1 < k; i++)
+          lines.push_back(fresh_line(ns, 2'(0), sets[i], KIND_HOST));
+        other  = fresh_line(ns, 2'(0), sets[(k + 1) % 8], KIND_HOST);
+        target = fresh_line(ns, 2'(0), sets[k], KIND_HOST);
+        u_axi.hold_lines = 1;
+        if (k == 0)
+          void'(send_request(2'd0, ns, target, 4'd0, 0));
+        for (int j = 0; j < 8; j++)
+          void'(send_request(2'd1, ns, other, 4'(j % 2), 0));
+        foreach (lines[i])
+          void'(send_request(2'd0, ns, lines[i], 4'($urandom), 0));
+        lines.push_back(target);
+        for (int j = (k == 0) ? 1 : 0; j < 19; j++)
+          void'(send_request((j / 8 == half && j < 16) ? 2'd1 : 2'd0, ns, target, 4'(j % 3), 0));
+        foreach (lines[i])
+          wait_held(line_key(table_of_ns[ns], ns, lines[i]), "parked records");
+        wait_held(line_key(table_of_ns[ns], ns, other), "parked records");
+        u_axi.hold_lines = 0;
+        wait_presented();
+        idle(20);
+        u_axi.release_all();
+        wait_quiet(20);
+        for (int e = 0; e < 3; e++)
+          void'(send_request(2'd0, ns, target, 4'(e), 1));
+        for (int e = 0; e < 2; e++)
+          void'(send_request(2'd0, ns, other, 4'(e), 1));
+        wait_quiet(20);
+      end
+
+    // the first beat of a fill, 60 cycles ahead of the second, clears the victim's tag
+    phase("first beat alone");
+    for (int s = 0; s < 4; s++) begin
+      ns = 4'($urandom);
+      prime_set(ns, 2'(s), 6'(fresh_set(2'(s))), 4, lines);
+      miss[0] = fresh_line(ns, 2'(s), set_of(ns, lines[0]), KIND_HOST);
+      u_axi.hold_lines = 1;
+      void'(send_request(2'd0, ns, miss[0], 4'($urandom), 0));
+      wait_held(line_key(table_of_ns[ns], ns, miss[0]), "first beat alone");
+      u_axi.hold_lines = 0;
+      u_axi.beat_gap   = 60;
+      void'(u_axi.release_line(line_key(table_of_ns[ns], ns, miss[0]), 2));
+      while (u_axi.beats_taken(line_key(table_of_ns[ns], ns, miss[0])) < 1)
+        @(posedge clk);
+      for (int e = 0; e < 8; e++)
+        foreach (lines[i])
+          void'(send_request(2'd0, ns, lines[i], 4'(e), 0));
+      wait_quiet();
+      u_axi.beat_gap = 0;
+      for (int e = 0; e < 16; e++)
+        void'(send_request(2'd0, ns, miss[0], 4'(e), 0));
+      wait_quiet();
+    end
+
+    // A line fetch does not wait for write-throughs to other lines of its namespace.
+    // Eight updates of one line, B held 1,500 cycles, then a miss to another line of
+    // the same segment and slice must be answered before those B responses return.
+    phase("fetch beside write-throughs");
+    u_axi.b_latency_min = 1500;
+    u_axi.b_latency_max = 1500;
+    for (int s = 0; s < 4; s++) begin
+      set_ns[s] = 4'($urandom);
+      miss[s]   = fresh_line(set_ns[s], 2'(s), 6'(fresh_set(2'(s))), KIND_HOST);
+      beside[s] = line_for(set_ns[s], miss[s][30:11], 2'(s), 6'(fresh_set(2'(s))), miss[s][10:8] + 3'd1);
+      used_line[order_key(set_ns[s], beside[s])] = 1;
+      request_wait(2'd0, set_ns[s], miss[s], 4'($urandom), 0, id);
+    end
+    for (int j = 0; j < 8; j++)
+      for (int s = 0; s < 4; s++)
+        updated[s] = send_request(2'd1, set_ns[s], miss[s], 4'(j), 1);
+    for (int s = 0; s < 4; s++) begin
+      key = line_key(table_of_ns[set_ns[s]], set_ns[s], miss[s]);
+      for (int wait_cycles = 0; !u_axi.writes_open.exists(key) || u_axi.writes_open[key] < 8; wait_cycles++) begin
+        @(posedge clk);
+        if (wait_cycles == 2000) begin
+          fail($sformatf("slice %0d: the write-throughs of 8 update hits never went out", s));
+          break;
+        end
+      end
+    end
+    for (int s = 0; s < 4; s++)
+      probe[s] = send_request(2'd0, set_ns[s], beside[s], 4'($urandom), 0);
+    for (int s = 0; s < 4; s++) begin
+      wait_answer(probe[s]);
+      key = line_key(table_of_ns[set_ns[s]], set_ns[s], miss[s]);
+      if (u_axi.writes_open[key] == 0)
+        fail($sformatf("slice %0d: a fetch of another line waited for the B responses of a write-through", s));
+      if (status_of(probe[s]) != ST_FILLED)
+        fail($sformatf("slice %0d: fetch beside a write-through answered %s", s, status_name(status_of(probe[s]))));
+    end
+    wait_quiet(40, 20000);
+    u_axi.b_latency_min = 4;
+    u_axi.b_latency_max = 30;
+
+    // Every B an error, on random lines of a full set in each slice. The line of an
+    // update hit is cleared within 32 cycles of its B, so a lookup 36 cycles later
+    // refetches it. An update answered FILLED is left to the model's own checks.
+    phase("B error in every table place");
+    u_axi.b_error_per_1000 = 1000;
+    for (int s = 0; s < 4; s++) begin
+      set_ns[s] = 4'($urandom);
+      prime_set(set_ns[s], 2'(s), 6'(fresh_set(2'(s))), 4, lines);
+      foreach (lines[i])
+        resident[s][i] = lines[i];
+    end
+    for (int n = 0; n < 40; n++) begin
+      for (int s = 0; s < 4; s++) begin
+        chosen[s]  = $urandom % 4;
+        entry[s]   = 4'($urandom);
+        updated[s] = send_request(2'd1, set_ns[s], resident[s][chosen[s]], entry[s], 0);
+      end
+      wait_quiet(4);
+      idle(36);
+      for (int s = 0; s < 4; s++)
+        probe[s] = send_request(2'd0, set_ns[s], resident[s][chosen[s]], entry[s], 0);
+      wait_quiet(4);
+      for (int s = 0; s < 4; s++)
+        if (status_of(updated[s]) == ST_HIT)
+          expect_result(probe[s], ST_FILLED, ppa_of(updated[s]), "lookup after a B error");
+    end
+    u_axi.b_error_per_1000 = 0;
+    check_counters("after the B errors");
   endtask
