@@ -90,13 +90,20 @@ Check                                      Result
 ``signoff run --early``, both levels       PARTIAL, lock, placement, exceptions,
                                            constrained and sdc pass
 ``signoff --only design,bench``, both      pass, hit latency 8, hit acceptance 100%
-``signoff --only mutants``, top            pass
-``signoff --only mutants``, slice          22 of 30 caught, bar 26 (listed in signoff/pending)
+``signoff --only mutants``, slice          27 of 30 and 18 of 20 caught, pass
+``signoff --only mutants``, top            26 of 30 and 18 of 20 caught, pass
 =========================================  ==========================================
 
 Of the four misses of ``check_targets``, three are the routing-layer targets, which cannot be
 measured before routing. The fourth is the total cell count, 133,847 placed cells against about
 117,000 (section 2).
+
+The slice's mutants were first at 22 of 30 (bar 26). The bench then gained the ``+test=limits``
+run: every walk entry of a slice parked to sixteen records with updates in the upper half of the
+update store, a fetch with 60 cycles between its beats, a fetch beside eight write-throughs held at
+B for 1,500 cycles, and a B error on every write-through. It caught five more (the parked record's
+high bit, the full-entry compare of entry 7, the first-beat compare, the write-through line match
+and the way held by table entry 3).
 
 6 Not run
 =========

@@ -40,7 +40,7 @@ and rest on the typical-only SRAM model, so they are estimates.
 | static IR drop | 1% slice, 2% top | not run | open | |
 | scan chains | full scan, at most 2,000 flops | slice 4 x 1,867, top 22 chains | met at placement | 2026-12-20-trial |
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | in the SDC, met at placement | open (not routed) | 2026-12-20-trial |
-| mutants | 26 of 30 and 14 of 20 | top pass, slice 22 of 30 | missed (pending) | 2026-12-20-trial |
+| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20, top 26 of 30 and 18 of 20 | met | 2026-12-20-trial |
 | flat timing, four contexts | no negative slack after one rebudget | not run with extracted parasitics | open | |
 | DRC and LVS | no class beyond a stock block's | not run | open | |
 
@@ -88,7 +88,6 @@ Open, in the order they will be worked:
 - clock trees, routing, GDS and the hand-off views of both levels, then the whole `signoff run`;
 - flat timing with extracted parasitics in all four contexts, and the single rebudget of the slice
   constraints (version 2 of the budgets);
-- the slice's mutant survivors (22 of 30 caught, bar 26), listed in `signoff/pending`;
 - the total cell count, 13% over the plan with WALK_DEPTH at its floor, listed in `signoff/pending`;
 - coverage in CI and the RTL freeze.
 
