@@ -108,7 +108,7 @@ run record. A cover marked planned has not yet run.
        about 550 ps left after the 590 ps budget.
      - every run, with the AXI slave's checks of unique IDs and held
        payloads under random AR, AW and W ready, most of all
-       ``+test=random +seed=2`` and ``+test=random +seed=3``
+       ``+test=random +seed=2``
    * - R8
      - An update is answered and its write-through then gets SLVERR. The
        cache holds the new entry and the host the old one, so after an
@@ -116,7 +116,7 @@ run record. A cover marked planned has not yet run.
      - medium
      - A B error invalidates the line through the outstanding-write table
        and is counted in ERR_B. Extended by case 4 of section 2.
-     - ``+test=errors``: "B error"
+     - ``+test=errors``: "B error"; ``+test=limits``: "B error in every table place", "refill after a B error"
    * - R9
      - With edge 1 in the north header, the hop from edge 1 to a south
        slice's input register runs up to about 275 um of spine into the

@@ -82,6 +82,16 @@ is named in the last column.
      - \-
      - ``2026-12-20-slice-route.rst``
    * - l2p_slice
+     - 15:50, depth 8
+     - sign-off run
+     - +16.5
+     - 0
+     - -21.0 (shift, SS)
+     - \-
+     - 0 (drc pass)
+     - 5,290 cells
+     - ``2026-12-20-slice-signoff.rst``
+   * - l2p_slice
      - 17:23 (commit 590e509)
      - placement
      - +71.8

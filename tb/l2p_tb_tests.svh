@@ -1404,9 +1404,10 @@
     u_axi.b_latency_min = 4;
     u_axi.b_latency_max = 30;
 
-    // Every B an error, on random lines of a full set in each slice. The line of an
-    // update hit is cleared within 32 cycles of its B, so a lookup 36 cycles later
-    // refetches it. An update answered FILLED is left to the model's own checks.
+    // Every B an error, on random lines of a full set in each slice. The line of a
+    // failed write-through is cleared within 32 cycles of its B, so a lookup 36 cycles
+    // after the write-throughs have finished refetches it. The AW leaves about 16
+    // cycles after the update, once the directory has given the segment base.
     phase("B error in every table place");
     u_axi.b_error_per_1000 = 1000;
     for (int s = 0; s < 4; s++) begin
@@ -1421,14 +1422,38 @@
         entry[s]   = 4'($urandom);
         updated[s] = send_request(2'd1, set_ns[s], resident[s][chosen[s]], entry[s], 0);
       end
-      wait_quiet(4);
+      wait_quiet(20);
       idle(36);
       for (int s = 0; s < 4; s++)
         probe[s] = send_request(2'd0, set_ns[s], resident[s][chosen[s]], entry[s], 0);
       wait_quiet(4);
       for (int s = 0; s < 4; s++)
-        if (status_of(updated[s]) == ST_HIT)
+        if (status_of(updated[s]) inside {ST_HIT, ST_FILLED})
           expect_result(probe[s], ST_FILLED, ppa_of(updated[s]), "lookup after a B error");
+    end
+
+    // A failed update's line refilled into the same way must give the host copy,
+    // never the merged word of the failed update.
+    phase("refill after a B error");
+    for (int round = 0; round < 8; round++) begin
+      set_ns[0] = 4'($urandom);
+      prime_set(set_ns[0], 2'(round % 4), 6'(fresh_set(2'(round % 4))), 4, lines);
+      wait_quiet(40);
+      entry[0] = 4'($urandom);
+      u_axi.b_error_per_1000 = 1000;
+      updated[0] = send_request(2'd1, set_ns[0], lines[0], entry[0], 0);
+      wait_quiet(60);
+      idle(60);
+      u_axi.b_error_per_1000 = 0;
+      for (int k = 0; k < 3; k++)
+        for (int i = 1; i < 4; i++) begin
+          request_wait(2'd0, set_ns[0], lines[i], 4'($urandom), 0, id);
+          idle(4);
+        end
+      wait_quiet(40);
+      probe[0] = send_request(2'd0, set_ns[0], lines[0], entry[0], 0);
+      wait_quiet(40);
+      expect_result(probe[0], ST_FILLED, ppa_of(updated[0]), "refill after a B error");
     end
     u_axi.b_error_per_1000 = 0;
     check_counters("after the B errors");

@@ -78,7 +78,6 @@ module l2p_slice_writeback
   logic [DEPTH-1:0] head;
   logic [1:0]       tail;
 
-  logic             last_valid;
   source_t          last_source;
   logic [127:0]     last_data;
 
@@ -195,14 +194,6 @@ module l2p_slice_writeback
     last_data   <= write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else if (write_grant) begin
-      last_valid <= 1'b1;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Forwarding, youngest source first
   // ---------------------------------------------------------------------------
@@ -231,11 +222,11 @@ module l2p_slice_writeback
         line_match[i] <= valid[i] && !(pop && at_head[i]) && line_here[i];
       end
     end
-    if (write_grant) begin
-      last_line_match <= same_line(head_source);
-    end else begin
-      last_line_match <= last_valid && same_line(last_source);
-    end
+    // Only the request at edge 3 in the grant cycle read the word before it
+    // landed, since no read takes the slot while a write-back waits. Later
+    // requests read the SRAM, whose way a refill of the same line after a
+    // failed write-through may already have rewritten with the host copy.
+    last_line_match <= write_grant && same_line(head_source);
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_match
