@@ -11,9 +11,12 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 ![Placed top level: four slices around the spine and its directory SRAM column](runs/img/l2p_top_place.png)
 
 **Status: not signed off.** Both levels are synthesized, scan-stitched and placed on their designed
-floorplans, and meet the clock at placement. Clock trees, routing, GDS, the whole sign-off run,
-flat timing with extracted parasitics and the IR-drop analysis have not run yet (section "Open items").
-The figures below come from commit 590e509 and the runs recorded in `runs/2026-12-20-trial.rst`.
+floorplans, and meet the clock at placement. A first slice, from the RTL of 15:50, has been routed
+to GDS and through a whole `signoff run` (17 checks pass, among them drc, lvs, routing, equivalence
+and crossings; `runs/2026-12-20-slice-signoff.rst`). The top's clock tree and routing, flat timing
+with extracted parasitics and the IR-drop analysis have not run yet (section "Open items").
+The placement figures below come from commit 590e509 and `runs/2026-12-20-trial.rst`; the
+slice RTL has changed since only by the forwarding fix of commit a05ab26.
 
 ## Targets and measured results
 
@@ -85,10 +88,31 @@ placement with their floorplan, scan and target checks.
 
 Open, in the order they will be worked:
 
-- clock trees, routing, GDS and the hand-off views of both levels, then the whole `signoff run`;
+- the slice from the committed RTL through clock tree, routing and sign-off, with the misses of the
+  first run mended (hold in shift mode, port skew, clock slew, three slew pins; see
+  `runs/2026-12-20-slice-signoff.rst`), then the hand-off views;
+- the top's clock tree, routing, GDS and whole `signoff run`, and `make signoff`;
 - flat timing with extracted parasitics in all four contexts, and the single rebudget of the slice
   constraints (version 2 of the budgets);
 - the total cell count, 13% over the plan with WALK_DEPTH at its floor, listed in `signoff/pending`;
 - coverage in CI and the RTL freeze.
 
 `signoff/pending` lists every miss that is known, with its figure.
+
+Known weaknesses, found by reasoning or by runs, and not yet answered:
+
+- The bench checks two review items from the ports only, since it never looks inside the design:
+  no data-way write after a fill's tag clear (R2), and a core copy that is always a whole register
+  set (R5).
+- Slice mutants that no top-level test is known to reach: `idle` rising one cycle early (the spine
+  waits 15 idle cycles), the write-through table head stepping early (shows only when a clear is held
+  off for a whole lap of the table), and a reset value that the first walk overwrites.
+- The forwarding fix of commit a05ab26 relies on no data read overlapping a waiting write-back.
+- The protocol models leave out invalidation, resets, other sets and slices; the pipeline model has
+  no bus errors (`doc/protocol_models.rst`).
+- The kit's fakeram models OR a write into the old word. `signoff` corrects them; the project's own
+  scratch tests used corrected copies.
+- The top meets the clock at placement by 5.6 ps, without timing-driven global placement (the
+  placer's rebuffering stopped on a port buffer, RSZ-2008).
+- `test_mode` drives nothing in the RTL, and the reset synchronizers' flops are off the chains with
+  no bypass.
