@@ -59,10 +59,12 @@ endef
 
 # ---- slice ----------------------------------------------------------------------
 SLICE_SDC := constraints/l2p_slice.func.sdc constraints/l2p_slice.shift.sdc
+# The functional SDC reads the port budgets from a file of their own.
+SLICE_BUDGETS := constraints/l2p_slice.budgets.tcl
 
-$(eval $(call stage,l2p_slice,synth,synthesis,,$(SLICE_RTL) $(SLICE_SDC),$(SYNTH_STEPS)))
+$(eval $(call stage,l2p_slice,synth,synthesis,,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_BUDGETS),$(SYNTH_STEPS)))
 $(eval $(call stage,l2p_slice,floorplan,floorplan,$(call stamps,l2p_slice)/synth.done,$(call results,l2p_slice)/1_2_yosys.v \
-  $(SLICE_SDC) flow/l2p_slice/pins.tcl flow/l2p_slice/macros.tcl flow/l2p_slice/pdn.tcl flow/lib/scan_swap.tcl $(LIB_FILES),$(FLOORPLAN_STEPS)))
+  $(SLICE_SDC) $(SLICE_BUDGETS) flow/l2p_slice/pins.tcl flow/l2p_slice/macros.tcl flow/l2p_slice/pdn.tcl flow/lib/scan_swap.tcl $(LIB_FILES),$(FLOORPLAN_STEPS)))
 $(eval $(call stage,l2p_slice,gplace,placement,$(call stamps,l2p_slice)/floorplan.done,$(call stamps,l2p_slice)/floorplan.hash \
   flow/lib/scan_stitch.tcl flow/lib/global_place.tcl flow/lib/connect.tcl $(LIB_FILES),$(GPLACE_STEPS)))
 $(eval $(call stage,l2p_slice,place,placement,$(call stamps,l2p_slice)/gplace.done,$(call stamps,l2p_slice)/gplace.hash \
@@ -224,6 +226,10 @@ scan-shift-slice: $(call stamps,l2p_slice)/place.done
 flat-timing:
 	scripts/flat_timing
 
+# Each bad input of the flat timing script must make it fail.
+flat-cases:
+	for case in tests/cases/flat_*.sh; do scripts/flat_timing $$case || exit 1; done
+
 check-targets:
 	scripts/check_targets
 
@@ -279,7 +285,7 @@ ci:
 # project's own scripts. Each step leaves a result file, so one failure hides
 # none of the rest.
 TOP_ROUTED    = $(BUILD)/l2p_top/results/asap7/l2p_top/route
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing check-targets scan-shift-routed reset-xcheck
+SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-cases check-targets scan-shift-routed reset-xcheck
 
 signoff-slice: views-slice
 	signoff run signoff/l2p_slice.toml -j $(THREADS) -D variant=$(notdir $(FINAL_DIR))
@@ -306,7 +312,7 @@ signoff:
 	@cd $(BUILD)/signoff_steps && echo "$$(grep -l pass *.result | wc -l) passed, $$(grep -l fail *.result | wc -l) failed"
 	@! grep -q fail $(BUILD)/signoff_steps/*.result
 
-.PHONY: reset-xcheck scan-shift-slice flat-timing check-targets own-cases ci-physical \
+.PHONY: reset-xcheck scan-shift-slice flat-timing flat-cases check-targets own-cases ci-physical \
         signoff signoff-slice signoff-top scan-shift-routed
 include flow/backend.mk
 include flow/backend_top.mk

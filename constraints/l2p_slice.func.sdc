@@ -38,18 +38,46 @@ if {![info exists ::env(L2P_ABSTRACT)]} {
 }
 set_load 5 [all_outputs]
 
-# ---- spine interface, budgets version 1 -----------------------------------------
+# ---- spine interface budgets ----------------------------------------------------------
+# Both versions and the port groups are in l2p_slice.budgets.tcl beside this file.
+# The flow reads a copy of this file from its results folder, so the project's
+# constraints folder is searched too.
+set budget_file {}
+foreach folder [list [file dirname [file normalize [info script]]] \
+                     [expr {[info exists ::env(PROJECT)] ? "$::env(PROJECT)/constraints" : "constraints"}] constraints] {
+  if {[file readable $folder/l2p_slice.budgets.tcl]} {
+    set budget_file $folder/l2p_slice.budgets.tcl
+    break
+  }
+}
+if {$budget_file eq ""} {
+  error "l2p_slice.func.sdc: l2p_slice.budgets.tcl not found"
+}
+source $budget_file
+set budgets [dict get $budget_versions $budget_version]
+
 set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 
+# Ports in no group (test, reset and scan) keep 400 ps. The flow repairs hold
+# against the lower of the two modes' input budgets (0 ps in shift), so that
+# one repair meets both modes.
+set flow [info exists ::env(L2P_FLOW)]
 set_input_delay  {*}$outside -max 400 $data_inputs
-# The flow repairs hold against the lower of the two modes' input budgets (0 ps
-# in shift), so that one repair meets both modes.
-if {[info exists ::env(L2P_FLOW)]} {
-  set input_min 0
-} else {
-  set input_min 20
-}
-set_input_delay  {*}$outside -min $input_min $data_inputs
+set_input_delay  {*}$outside -min [expr {$flow ? 0 : 20}] $data_inputs
 set_output_delay {*}$outside -max 400 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
+
+dict for {group spec} $budget_ports {
+  lassign $spec direction patterns
+  lassign [dict get $budgets $group] max min
+  # A pattern such as ar_* names ports of both directions; each group takes its own.
+  set ports [get_ports -filter "direction == $direction" $patterns]
+  if {$direction eq "input"} {
+    set_input_delay  {*}$outside -max $max $ports
+    set_input_delay  {*}$outside -min [expr {$flow ? min($min, 0) : $min}] $ports
+  } else {
+    set_output_delay {*}$outside -max $max $ports
+    set_output_delay {*}$outside -min $min $ports
+  }
+}

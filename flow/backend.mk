@@ -9,9 +9,10 @@ SLICE_RESULTS := $(BUILD)/l2p_slice/results/asap7/l2p_slice
 ROUTE_DIR     := $(SLICE_RESULTS)/route
 ECO_DIR       := $(SLICE_RESULTS)/eco
 ECO2_DIR      := $(SLICE_RESULTS)/eco2
+ECO3_DIR      := $(SLICE_RESULTS)/eco3
 VIEWS         := $(BUILD)/l2p_slice/views
 BACKEND_LOG   := $(BUILD)/backend
-FINAL_DIR     := $(ECO2_DIR)
+FINAL_DIR     := $(ECO3_DIR)
 
 # ---- stage settings ---------------------------------------------------------------
 # Both corners are loaded, so repair meets setup at SS and hold at FF. The tree
@@ -57,7 +58,7 @@ $(ROUTE_DIR)/3_place.odb: $(call results,l2p_slice)/3_place.odb
 	cp -p $< $@
 
 # ---- clock tree -------------------------------------------------------------------
-$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/3_place.odb $(SLICE_FLOW_TCL)/clock.tcl constraints/l2p_slice.func.sdc
+$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/3_place.odb $(SLICE_FLOW_TCL)/clock.tcl constraints/l2p_slice.func.sdc $(SLICE_BUDGETS)
 	$(call timed,cts,$(call backend_orfs,route,do-4_1_cts do-4_cts))
 
 # ---- global and detailed routing, fill ------------------------------------------------
@@ -97,6 +98,18 @@ $(ECO_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.gds $(SLICE_FLOW_TCL)/eco.tcl flow/
 $(ECO2_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds
 	$(call eco_round,eco2,$(ECO_DIR)/6_final.odb)
 
+# The third round moves no wire: the response gate's branch, whose registers
+# were clocked 69.7 ps after the port registers' mean at SS (limit 58.8),
+# takes the same cells in LVT (vt_swap.tcl).
+$(ECO3_DIR)/6_final.gds: $(ECO2_DIR)/6_final.gds $(SLICE_FLOW_TCL)/vt_swap.tcl
+	@mkdir -p $(ECO3_DIR)
+	cp -p $(addprefix $(ROUTE_DIR)/,$(SEED_FILES) 5_route.sdc) $(ECO3_DIR)/
+	cp -p $(ROUTE_DIR)/5_route.sdc $(ECO3_DIR)/6_1_fill.sdc
+	$(call timed,eco3,ODB=$(ECO2_DIR)/6_final.odb OUT=$(ECO3_DIR) VT=L GATES=u_lookup.u_response_gate.u_icg \
+	  $(openroad_run) -log $(BACKEND_LOG)/eco3.log $(SLICE_FLOW_TCL)/vt_swap.tcl > /dev/null)
+	$(call timed,eco3_final,$(call backend_orfs,eco3,do-6_final.sdc do-6_report do-gds))
+	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(ECO3_DIR)/6_final.def $(BACKEND_LOG)/l2p_slice_eco3.png $(KIT_LEFS)
+
 # ---- hand-off views -------------------------------------------------------------------------
 # One session per corner, so each Liberty view carries only its own corner's
 # delays; the constraints leave the driving cell out (L2P_ABSTRACT).
@@ -120,5 +133,5 @@ $(addprefix $(VIEWS)/,l2p_slice_SS.lib l2p_slice_TT.lib l2p_slice_FF.lib l2p_sli
 cts-slice:   $(ROUTE_DIR)/4_cts.odb
 route-slice: $(ROUTE_DIR)/5_route.odb
 final-slice: $(ROUTE_DIR)/6_final.gds
-eco-slice:   $(ECO2_DIR)/6_final.gds
+eco-slice:   $(FINAL_DIR)/6_final.gds
 views-slice: $(VIEWS)/l2p_slice.lef

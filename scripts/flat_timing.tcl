@@ -216,85 +216,128 @@ puts ""
 
 # ---- slice port delays ------------------------------------------------------------------
 # In func, each slice port's delay outside the slice as the slice's constraints
-# count it: from the mean clock arrival at that copy's registers to the first
-# cell inside the slice (inputs), or from the last cell inside the slice to the
-# outside capture less the period (outputs). SS gives the -max figures and FF
-# the -min ones; the worst copy of each port group is the basis of the budgets.
+# count it, from the mean clock arrival at that copy's registers: for an input,
+# the latest (SS) or earliest (FF) arrival at the cells inside that the port
+# drives; for an output, the time that the outside takes from the cell inside
+# that drives the port to the capturing register, counted as the slice's
+# set_output_delay counts it (the period, or zero for hold, plus the mean, less
+# the required time there). SS gives the -max figures and FF the -min ones; the
+# worst copy of each port group is the basis of the budgets. Pin arrivals and
+# slacks come from one timing update, so the section costs no path search.
 if {$mode eq "func"} {
   set delay [expr {$corner eq "SS" ? "max" : "min"}]
   set period [get_property [get_clocks clk] period]
-  set groups {
-    {inputs  req_*}                                  {req_*}
-    {inputs  dir_rsp_* fill_*}                       {dir_rsp_* fill_*}
-    {inputs  credits wt_done_* inval_*}              {*_credit wt_done_* inval_start inval_by_ns inval_ns}
-    {outputs rsp_*}                                  {rsp_*}
-    {outputs dir_req_* ar_* wt_*}                    {dir_req_valid dir_req_id* dir_req_ns* dir_req_segment* ar_* wt_valid wt_addr* wt_data*}
-    {outputs credits inval_busy idle evt_*}          {req_credit inval_busy idle evt_*}
+  # The port groups and both budget versions come from the slice's budget file.
+  set budget_file [expr {[info exists ::env(BUDGETS)] ? $::env(BUDGETS) : "constraints/l2p_slice.budgets.tcl"}]
+  if {![file readable $budget_file]} {
+    judge 0 "missing file $budget_file"
+    finish
   }
-  puts [format "%-3s %-40s %-8s %10s  %s" $corner "slice port group" context "delay/ps" "worst port"]
-  foreach {label patterns} $groups {
-    set worst ""
-    foreach context $slices {
-      set instance u_slice_$context
-      # Pins that no clock reaches read as a huge arrival and are left out.
-      set arrivals {}
-      set unclocked 0
-      foreach pin [get_pins $instance/*/CLK] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set arrival [get_property $pin arrival_${delay}_rise]
-        if {abs($arrival) > 10 * $period} {
-          incr unclocked
-          continue
-        }
+  source $budget_file
+  set budgets [dict get $budget_versions $budget_version]
+  # A pin that no constrained path reaches reads an arrival or a slack beyond
+  # any period; it is left out.
+  proc timed {value} {
+    global period
+    return [expr {[string is double -strict $value] && abs($value) < 10 * $period}]
+  }
+  set means {}
+  foreach context $slices {
+    set arrivals {}
+    foreach pin [get_pins u_slice_$context/*/CLK] {
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set arrival [get_property $pin arrival_${delay}_rise]
+      if {[timed $arrival]} {
         lappend arrivals $arrival
       }
-      if {[info exists ::env(DEBUG_BUDGETS)]} {
-        puts "debug $instance clock pins [llength $arrivals], unclocked $unclocked, first [get_full_name [lindex [get_pins $instance/*/CLK] 0]] [get_property [lindex [get_pins $instance/*/CLK] 0] arrival_${delay}_rise] period $period"
-      }
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    if {![llength $arrivals]} {
+      judge 0 "$corner slice $context: no register has a clock arrival"
+      finish
+    }
+    dict set means $context [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  puts "  budgets version $budget_version from $budget_file"
+  puts [format "%-3s %-9s %-6s %-8s %10s %10s  %s" $corner group port context "delay/ps" "budget/ps" "worst port"]
+  foreach {label spec} $budget_ports {
+    lassign $spec direction patterns
+    set worst ""
+    set ports 0
+    foreach context $slices {
+      set instance u_slice_$context
+      set mean [dict get $means $context]
       foreach pattern $patterns {
         foreach port [get_pins -quiet $instance/$pattern] {
-          set direction [expr {[string match inputs* $label] ? "input" : "output"}]
           if {[get_property $port direction] ne $direction} continue
-          foreach path [find_timing_paths -path_delay $delay -through $port] {
-            set points [get_property $path points]
-            set inside {}
-            foreach point $points {
-              if {[string match $instance/* [get_full_name [get_property $point pin]]]} {
-                lappend inside $point
-              }
+          set port_name [get_full_name $port]
+          # The cells inside that the port drives (input), or the cell inside
+          # that drives it and the cells outside that it drives (output). The
+          # outside loads' slacks hold only the paths that leave through the
+          # port, where the inside driver's slack would also hold its scan
+          # and other inside loads.
+          set inside {}
+          foreach pin [get_pins -quiet -of_objects [get_nets -quiet $port_name]] {
+            set name [get_full_name $pin]
+            if {$name eq $port_name || ![string match $instance/* $name]} continue
+            if {[get_property $pin direction] eq $direction} {
+              lappend inside $pin
             }
-            if {![llength $inside]} continue
-            set slack [get_property $path slack]
-            if {[info exists ::env(DEBUG_BUDGETS)] && ![info exists ::debug_done]} {
-              set ::debug_done 1
-              puts "debug mean $mean slack $slack"
-              foreach point $points { puts "debug [get_full_name [get_property $point pin]] [get_property $point arrival]" }
+          }
+          set outside_loads {}
+          if {$direction eq "output"} {
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+              set name [get_full_name $pin]
+              if {[string match u_slice_*/* $name] || [get_property $pin direction] ne "input"} continue
+              lappend outside_loads $pin
             }
-            if {[get_property $port direction] eq "input"} {
-              set arrival [get_property [lindex $inside 0] arrival]
-              set value [expr {$arrival - $mean}]
-            } else {
-              set arrival [get_property [lindex $inside end] arrival]
-              if {$delay eq "max"} {
-                set value [expr {$period + $mean - ($arrival + $slack)}]
+          }
+          incr ports
+          foreach pin $inside {
+            foreach edge {rise fall} {
+              set arrival [get_property $pin arrival_${delay}_$edge]
+              if {![timed $arrival]} continue
+              if {$direction eq "input"} {
+                set values [list [expr {$arrival - $mean}]]
               } else {
-                set value [expr {$mean - ($arrival - $slack)}]
+                set values {}
+                foreach load $outside_loads {
+                  set slack [get_property $load slack_${delay}_$edge]
+                  if {![timed $slack]} continue
+                  if {$delay eq "max"} {
+                    lappend values [expr {$period + $mean - ($arrival + $slack)}]
+                  } else {
+                    lappend values [expr {$mean - ($arrival - $slack)}]
+                  }
+                }
               }
-            }
-            # the worst -max figure is the largest, the worst -min figure the smallest
-            if {$worst eq "" || ($delay eq "max" && $value > [lindex $worst 0]) || ($delay eq "min" && $value < [lindex $worst 0])} {
-              set worst [list $value $context [get_full_name $port]]
+              foreach value $values {
+                # the worst -max figure is the largest, the worst -min figure the smallest
+                if {$worst eq "" || ($delay eq "max" && $value > [lindex $worst 0]) || ($delay eq "min" && $value < [lindex $worst 0])} {
+                  set worst [list $value $context $port_name]
+                }
+              }
             }
           }
         }
       }
     }
     if {$worst eq ""} {
-      judge 0 "$corner slice port group $label: no path found"
+      judge 0 "$corner slice port group $label: no timed path among $ports ports"
       continue
     }
-    puts [format "%-3s %-40s %-8s %10.1f  %s" $corner $label [lindex $worst 1] [lindex $worst 0] [lindex $worst 2]]
+    # The outside meets the budget when its -max figure is no larger than the
+    # budget's and its -min figure no smaller.
+    lassign [dict get $budgets $label] budget_max budget_min
+    set budget [expr {$delay eq "max" ? $budget_max : $budget_min}]
+    lassign $worst value context port_name
+    puts [format "%-3s %-9s %-6s %-8s %10.1f %10s  %s" $corner $label $direction $context $value $budget $port_name]
+    if {![string is double -strict $budget]} {
+      judge 0 "$corner slice port group $label: budget version $budget_version has no figure"
+    } elseif {$delay eq "max"} {
+      judge [expr {$value <= $budget}] "$corner slice port group $label: [format %.1f $value] ps outside at $port_name, budget $budget ps"
+    } else {
+      judge [expr {$value >= $budget}] "$corner slice port group $label: [format %.1f $value] ps outside at $port_name, budget $budget ps (min)"
+    }
   }
   puts ""
 }

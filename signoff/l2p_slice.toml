@@ -3,7 +3,8 @@
 include = "signoff/l2p_slice.limits.toml"
 design  = "designs/l2p_slice.json"
 
-# The routed slice lives in the flow variant "route", or "eco" after a repair
+# The routed slice lives in the flow variant "route", or in the ECO rounds "eco", "eco2" and "eco3"
+# (make signoff passes the last)
 [vars]
 variant = "route"
 
