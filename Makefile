@@ -231,7 +231,7 @@ flat-cases:
 	for case in tests/cases/flat_*.sh; do scripts/flat_timing $$case || exit 1; done
 
 check-targets:
-	scripts/check_targets
+	SLICE_ODB=$(FINAL_DIR)/6_final.odb TOP_ODB=$(TOP_ROUTED)/6_final.odb scripts/check_targets
 
 # The broken chain and the patched reset must each fail their script.
 own-cases: $(call stamps,l2p_slice)/place.done

@@ -627,22 +627,58 @@ every slice output     400 ps      0 ps
 -------------
 
 The budgets are revised exactly once, from flat timing with extracted
-parasitics of the top and all four slice instances. Both versions are kept
-with the slice constraint set.
+parasitics of the routed top and all four routed slice instances
+(``scripts/flat_timing``, slice of the third ECO round, top of the first
+detailed route on the 60.2 um spine; ``runs/2026-12-21-signoff.rst``). Both
+versions are kept in ``constraints/l2p_slice.budgets.tcl``, which the slice's
+functional SDC and the flat timing script read; version 2 is in force.
 
-=====================================  ==========================  ==========================
-Port group                             Version 1 (max / min)       Version 2 (max / min)
-=====================================  ==========================  ==========================
-inputs ``req_*``                       400 / 20 ps                 not yet run
-inputs ``dir_rsp_*``, ``fill_*``       400 / 20 ps                 not yet run
-inputs ``wt_done_*``, credits,         400 / 20 ps                 not yet run
+For each port group the worst port of the worst copy gives two figures on each
+side of the boundary: what the outside takes (its delay at SS, its earliest
+change at FF) and what the slice leaves (400 ps plus the group's worst setup
+slack at SS, and its own need at FF from its worst hold slack, both from the
+slice's timing under version 1). Version 2 lies midway between the two, to the
+picosecond. Where the outside needs more hold than the slice gives, the budget
+is the slice's need and the top is left to meet it (``dir_axi``). The request
+group is split: ``req_valid`` feeds the input stage's clock gates and leaves
+the slice only 411 ps, where the rest of the request leaves 616 ps.
+
+==============================  =======  ==================  ===================  ==================
+Port group                      Dir      Version 1           Outside (flat)       Version 2
+                                         max / min           SS max / FF min      max / min
+==============================  =======  ==================  ===================  ==================
+``req_valid``                   in       400 / 20 ps         291.4 / 82.3 ps      351 / 6 ps
+``req_update``, ``req_ns``,     in       400 / 20 ps         533.3 / 65.3 ps      575 / 17 ps
+``req_tag``, ``req_page``,
+``req_ppa``
+``dir_rsp_*``, ``fill_*``       in       400 / 20 ps         498.1 / 48.2 ps      616 / 6 ps
+credits, ``wt_done_*``,         in       400 / 20 ps         379.6 / 37.5 ps      460 / -4 ps
 ``inval_*``
-outputs ``rsp_*``                      400 / 0 ps                  not yet run
-outputs ``dir_req_*``, ``ar_*``,       400 / 0 ps                  not yet run
+``rsp_*``                       out      400 / 0 ps          279.4 / -43.1 ps     576 / -48 ps
+``dir_req_*``, ``ar_*``,        out      400 / 0 ps          263.7 / -60.2 ps     554 / -40 ps
 ``wt_*``
-outputs credits, ``inval_busy``,       400 / 0 ps                  not yet run
-``idle``, ``evt_*``
-=====================================  ==========================  ==========================
+``req_credit``,                 out      400 / 0 ps          406.8 / -45.6 ps     532 / -51 ps
+``inval_busy``, ``idle``,
+``evt_*``
+==============================  =======  ==================  ===================  ==================
+
+The slice's own limits under version 1 (slice of the third ECO round with
+sign-off's parasitics) were, per group, 410.8, 616.3, 733.1, 539.7, 872.9,
+843.9 and 656.5 ps for the maximum, and -69.0, -30.3, -35.0, -44.8, -52.0,
+-40.5 and -55.8 ps for the minimum. Version 1 was short for the request
+payload (533.3 ps outside against 400), the fill data (498.1) and the events
+(406.8), and its output minimum of 0 ps did not hold: the spine registers that
+capture slice outputs are clocked up to about 90 ps after the slice's mean at
+FF, so the outside needs the slice's outputs to hold 43 to 60 ps past the mean.
+
+With version 2 the slice passes sign-off's timing checks unchanged (setup
++26.4 ps, hold +1.5 ps). In flat timing every group meets version 2 but the
+minimum of ``dir_req_*``, ``ar_*``, ``wt_*``, where ``wt_data``, ``wt_addr``
+and ``ar_addr`` need 60.2 ps against 40; flat hold itself is met there
+(+4.2 ps at FF). Each side's 10 ps of hold uncertainty is counted once in flat
+timing and once on each side in the budgets, which is why the two sides cannot
+both take those ports. The top's next round adds the missing 20 ps of hold
+delay ahead of its spine registers.
 
 8 Cell counts
 =============

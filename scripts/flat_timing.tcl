@@ -120,8 +120,8 @@ if {$wires} {
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
 
-  # A driver whose net has no load (an unused input) needs no parasitics. Only
-  # the first 100 names are looked up; the rest count as loaded.
+  # A driver whose net has no load (an unused output, a tree's dummy load) needs
+  # no parasitics. Every name is looked up.
   set section ""
   set counts {}
   set looked 0
@@ -131,7 +131,7 @@ if {$wires} {
     set name [string trim $line]
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
       dict set counts $section $count
-    } elseif {$section eq "unannotated" && $name ne "" && [incr looked] <= 100 && [unloaded $name]} {
+    } elseif {$section eq "unannotated" && $name ne "" && [incr looked] && [unloaded $name]} {
       incr unloaded
     } elseif {$section ne "" && $name ne "" && [llength $examples] < 3} {
       lappend examples $name
@@ -257,6 +257,11 @@ if {$mode eq "func"} {
     }
     dict set means $context [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
+  # Every port's figure, one line an edge and outside load, for the budget tables.
+  set ports_csv ""
+  if {[info exists ::env(PORTS_CSV)] && $::env(PORTS_CSV) ne ""} {
+    set ports_csv [open $::env(PORTS_CSV) w]
+  }
   puts "  budgets version $budget_version from $budget_file"
   puts [format "%-3s %-9s %-6s %-8s %10s %10s  %s" $corner group port context "delay/ps" "budget/ps" "worst port"]
   foreach {label spec} $budget_ports {
@@ -311,6 +316,9 @@ if {$mode eq "func"} {
                 }
               }
               foreach value $values {
+                if {$ports_csv ne ""} {
+                  puts $ports_csv [format "%s,%s,%s,%s,%s,%.1f" $corner $label $direction $context $port_name $value]
+                }
                 # the worst -max figure is the largest, the worst -min figure the smallest
                 if {$worst eq "" || ($delay eq "max" && $value > [lindex $worst 0]) || ($delay eq "min" && $value < [lindex $worst 0])} {
                   set worst [list $value $context $port_name]
@@ -338,6 +346,9 @@ if {$mode eq "func"} {
     } else {
       judge [expr {$value >= $budget}] "$corner slice port group $label: [format %.1f $value] ps outside at $port_name, budget $budget ps (min)"
     }
+  }
+  if {$ports_csv ne ""} {
+    close $ports_csv
   }
   puts ""
 }

@@ -33,11 +33,13 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
-# Spine interface, budgets version 1
+# Spine interface, budgets version 2 (design plan, section 7.2): the SDC takes
+# them from constraints/l2p_slice.budgets.tcl; this entry holds the loosest of
+# its groups, so that no group's budget may fall below it.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.020, 0.400]
+input_ns  = [0.020, 0.351]
 output_ns = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5

@@ -39,6 +39,37 @@ lef  = "$views/l2p_slice.lef"
 gds  = "$views/l2p_slice.gds"
 lib  = { slow = "$views/l2p_slice_SS.lib", typical = "$views/l2p_slice_TT.lib", fast = "$views/l2p_slice_FF.lib" }
 
+# Fields that the interface specification holds constant (section 5.2, Transfers,
+# and the AXI4 master table of section 2.3)
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+          "m_axi_arburst[0]", "m_axi_arburst[1]",
+          "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+          "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]"]
+reason = "every read is 16-byte aligned with ARSIZE 4 and INCR bursts of 1 or 4 beats, so the low four address bits, ARBURST, ARSIZE and ARLEN above bit 1 are constant (interface specification, sections 2.3 and 5.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awburst[0]", "m_axi_awburst[1]",
+          "m_axi_awid[0]", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awid[4]", "m_axi_awid[7]",
+          "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]",
+          "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+          "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]", "m_axi_wlast"]
+reason = "a write-through is one 4-byte entry in one INCR beat with AWSIZE 2, AWLEN 0 and WLAST 1, and its AWID is {slice, 5'b00000} with slices 0 to 3 (interface specification, sections 2.3, 5.1 and 5.2)"
+
+# Inputs that the interface specification ignores
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_addr[0]", "ahb_addr[1]", "ahb_size[0]", "ahb_size[1]", "ahb_size[2]", "ahb_trans[0]"]
+reason = "every AHB-Lite access is a word access: address bits [1:0] and HSIZE are ignored, and HTRANS[1] alone tells a transfer from IDLE and BUSY (interface specification, sections 2.4 and 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid[0]", "m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_bid[4]",
+          "m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "a B response is routed by the slice field of its ID, whose index bits are always 0 for a write-through, and only bit 1 of RRESP and BRESP tells an error (interface specification, sections 2.3 and 5.1)"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -8,56 +8,60 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Placed top level: four slices around the spine and its directory SRAM column](runs/img/l2p_top_place.png)
+![Routed top level: four slices (hatched, with the top's M7 grid over them) around the spine](runs/img/l2p_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at commit a05ab26 (design plan, section 10). The
-slice has been built from it through clock tree, routing, a scripted ECO round, GDS and a whole
-`signoff run`: 24 checks pass, among them drc, lvs, routing, equivalence, crossings, the bench on
-the netlist, coverage and mutants. That run missed hold at FF by 4.7 ps, the port skew at SS by
-10.8 ps and the static IR drop inside the slice (1.37% against 1%). A second scripted ECO round
-mended hold (+1.6 ps in sign-off's timing checks; its other checks have not been run yet)
-(`runs/2026-12-20-slice-closure.rst`). The top's first detailed route did not converge in its
-44 um spine (`runs/2026-12-20-top-route.rst`), so the spine was widened to 60.2 um; the new top
-is clock-treed and globally routed without overflow at a setup WNS of -2.0 ps. The top's GDS, its
-whole `signoff run` and flat timing with extracted parasitics have not run yet (section "Open
-items").
+**Status: not signed off.** Both levels reach GDS from the RTL frozen at commit a05ab26 (design
+plan, section 10), and each has had a whole `signoff run`. The slice, after three scripted ECO
+rounds, passes 25 checks, among them drc, lvs, equivalence, timing at every corner and mode, port
+skew, the bench on the netlist, coverage and mutants; its static IR drop (1.37% against 1%) is
+open. The top's first detailed route on the 60.2 um spine converged to 0 violations; its sign-off
+run misses setup by 20.8 ps on three endpoints, the slew limit on 41 pins, the IR drop (4.17%
+against 2%) and the slice LEF check, all listed in `signoff/pending`. Flat timing of the top with
+all four routed slices and their extracted parasitics has run in both modes at SS and FF, and the
+slice's port budgets were revised once from it (design plan, section 7.2). Figures come from the
+runs of `runs/2026-12-21-signoff.rst` unless the table says otherwise.
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside the figure measured so far, with the run
-record and the commit it comes from. Slice figures come from the whole sign-off run of the first
-ECO round (commit 4e02de3, `2026-12-20-slice-closure`) with extracted parasitics, 5% OCV and
-35 ps setup uncertainty. Top figures come from the flow at global route (commit 5dd6924,
-`2026-12-20-top-route`), with parasitics estimated from the global route. Paths through the
-SRAMs rest on their typical-only model, so they are estimates.
+record and the commit of the flow it comes from. Slice figures come from the whole sign-off run of
+the third ECO round (`signoff run signoff/l2p_slice.toml -D variant=eco3 --record`, flow of commit
+173b783), and the slice's timing under the revised budgets from `--only
+slack,sdc,constrained,exceptions,clocks,electrical` on the same database. Top figures come from
+the whole sign-off run of the routed top (`signoff run signoff/l2p_top.toml`, flow of commit
+2041ab9 with the slice views of the third ECO round). All use extracted parasitics, 5% OCV and
+35 ps setup uncertainty. Paths through the SRAMs rest on their typical-only model, so they are
+estimates.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 1176 ps at SS | setup +30.9 ps, TNS 0 (routed, sign-off) | met | 2026-12-20-slice-closure |
-| hold, slice | 0 ps at SS, TT and FF, both modes | +1.6 ps (second ECO round, commit c93d316) | met | 2026-12-20-slice-closure |
-| core clock, top | 1176 ps at SS | WNS -2.0 ps at global route (spine 60.2 um) | open (not routed) | 2026-12-20-top-route |
-| port skew, slice | within 5% of the period of the mean | 69.7 ps at SS (limit 58.8), 47 of 1,417 registers | missed (pending) | 2026-12-20-slice-closure |
-| clock slew, slice | 60 ps at TT | 42.9 ps | met | 2026-12-20-slice-closure |
+| core clock, slice | 1176 ps at SS | setup +26.4 ps, both budget versions | met | 2026-12-21-signoff |
+| hold, slice | 0 ps at SS, TT and FF, both modes | +1.5 ps | met | 2026-12-21-signoff |
+| core clock, top | 1176 ps at SS | setup -20.8 ps, 3 of 21,367 endpoints | missed (pending) | 2026-12-21-signoff |
+| hold, top | 0 ps, every corner and mode | met in sign-off's slack check | met | 2026-12-21-signoff |
+| port skew, slice | 5% of the period around the mean | 44.5 ps at SS (limit 58.8), 38.0 TT, 34.2 FF | met | 2026-12-21-signoff |
+| clock slew, slice | 60 ps at TT | 42.9 ps | met | 2026-12-21-signoff |
+| data slew, top | 320 ps | 41 pins over at SS, worst 395.7 ps | missed (pending) | 2026-12-21-signoff |
 | hit latency, worst slice | at most 9 cycles | 8 cycles | met | sign-off bench, slice run |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench, slice run |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | 2026-12-20-trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench, slice run |
-| total cells | about 117,000 | 133,847 placed; 157,002 with the routed slice | missed (pending) | 2026-12-20-slice-closure |
-| SRAM macros | 37 | 37 | met | 2026-12-20-trial |
-| slice outline | 1:1.3, tall | 129.60 x 168.48 um, 1.300 | met | 2026-12-20-trial |
-| slice utilization | 53%, on the routed slice | 53.6% (cells and SRAMs at LEF area) | met | 2026-12-20-slice-closure |
-| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | 2026-12-20-trial |
-| SLVT share | at most 25% per level | 0% at both levels | met | 2026-12-20-slice-closure |
-| routing layers | slice M1-M6, top M1-M7 | slice M2-M6; top not yet routed | slice met, top open | 2026-12-20-slice-closure |
-| static IR drop | 1% slice, 2% top | slice 1.37% (VSS), 1.33% (VDD); top not run | missed (pending) | 2026-12-20-slice-closure |
-| DRC and LVS | no class beyond a stock block's | slice drc and lvs pass; top not run | slice met | 2026-12-20-slice-closure |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,867, top 22 chains | met at placement | 2026-12-20-trial |
-| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | in the SDC, met at placement | open (not routed) | 2026-12-20-trial |
+| total cells | about 117,000 | 164,087 routed (4 x 30,472 + 42,199) | missed (pending) | 2026-12-21-signoff |
+| SRAM macros | 37 | 37 | met | 2026-12-21-signoff |
+| slice outline | 1:1.3, tall | 129.60 x 168.48 um, 1.300 | met | 2026-12-21-signoff |
+| slice utilization | 53%, on the routed slice | 53.7% (cells and SRAMs at LEF area) | met | 2026-12-21-signoff |
+| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | 2026-12-21-signoff |
+| SLVT share | at most 25% per level | 0% at both levels | met | 2026-12-21-signoff |
+| routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6, top up to M7; 198 top shapes on M2-M4 inside the slices' edges | missed (pending) | 2026-12-21-signoff |
+| static IR drop | 1% slice, 2% top | slice 1.37% (VSS); top 4.17% (VDD) | missed (pending) | 2026-12-21-signoff |
+| DRC and LVS | no class beyond a stock block's | slice drc and lvs pass; top lvs passes, drc see record | slice met | 2026-12-21-signoff |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains; shift simulation of the routed slice passes | met | 2026-12-21-signoff |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | in the SDC; sign-off's constraint checks pass at both levels | met | 2026-12-21-signoff |
 | coverage | 90% of lines and branches | slice run 100% and 100% | met | 2026-12-20-slice-closure |
-| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20, top 26 of 30 and 18 of 20 | met | 2026-12-20-trial |
-| flat timing, four contexts | no negative slack after one rebudget | not run with extracted parasitics | open | |
+| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20, top passes | met | 2026-12-21-signoff |
+| flat timing, four contexts | no negative slack after one rebudget | nw +30.8, ne +31.5 ps; sw -57.8 and se -199.0 ps (scan_in to the first scan flop, func); hold +4.2 ps at FF | missed (pending) | 2026-12-21-signoff |
 
-![Routed slice after the second ECO round: signal wires on M3 (blue), M4 (red), M5 (green) and M6 (orange)](runs/img/l2p_slice_route.png)
+![Routed slice after the third ECO round: signal wires on M3 (blue), M4 (red), M5 (green) and M6 (orange)](runs/img/l2p_slice_route.png)
 
 ## Layout of the repository
 
@@ -92,28 +96,34 @@ global placement with its constraint and supply checks, the floorplan and scan t
 the bad-input cases of the own checks, and `signoff run --early` on both levels.
 `make` builds both levels through placement; `make model` runs the protocol models.
 `make signoff` rebuilds both levels from a clean checkout to GDS and hand-off views (the slice with
-its two ECO rounds), runs `signoff run` on the slice and then on the top, and the project's own
-scripts: flat timing, the target checks, the scan shift simulation of both routed levels and the
-four-state reset simulation. It takes several hours.
+its three ECO rounds), runs `signoff run` on the slice and then on the top, and the project's own
+scripts: flat timing and its bad inputs, the target checks, the scan shift simulation of both
+routed levels and the four-state reset simulation. It takes several hours (the top's detailed
+route alone took 1 h 53 min at 8 threads).
 
 ## Open items
 
 Closed: the specification (`doc/`), the protocol models, the RTL of both levels with the testbench
 and reference model, the RTL freeze, coverage in CI, the constraints of both modes, both levels
-through placement, and the slice through GDS and a whole sign-off run.
+through GDS and hand-off views, a whole sign-off run of each level, flat timing of the top with all
+four routed slices in both modes at SS and FF, and the single rebudget of the slice's port budgets
+(design plan, section 7.2).
 
 Open, in the order they will be worked:
 
-- the top's detailed route on the 60.2 um spine, GDS, hand-off views and whole `signoff run`;
-- flat timing with extracted parasitics in all four contexts, and the single rebudget of the slice
-  constraints (version 2 of the budgets, design plan section 7.2);
-- a whole, recorded sign-off run of the slice's second ECO round (`eco2`), which so far has run
-  only sign-off's timing checks;
-- the slice's misses: port skew at SS (the gated response registers sit one tree level late once
-  the first ECO round has made the far sinks earlier) and the static IR drop at the tag SRAM of
-  way 0; each ECO round's detailed route took about an hour for a few hundred changed nets, which
-  needs a look first;
-- the total cell count, 13% over the plan at placement with WALK_DEPTH at its floor.
+- a routed ECO round of the top: setup (-20.8 ps on three endpoints of the AXI master's
+  write-through stage), data slew (41 pins at SS), 20 ps of hold delay ahead of the spine
+  registers that capture the slices' `wt_*`, `ar_addr` and `dir_req_*` outputs (the one budget
+  that flat timing still misses), and the slice LEF of the final views read into the top before
+  its route;
+- the top's wires along the slices' edges: the slice abstract leaves an edge band without
+  obstructions, so 198 top shapes on M2 to M4 lie up to 0.62 um inside the slices' outlines;
+- the static IR drop: at the top (4.17%; the slices are fed from M7 straps at a 10.8 um pitch) and
+  inside the slice (1.37%, at the tag SRAM of way 0);
+- flat timing's func-mode misses from the top's `scan_in` ports to the south slices' first scan
+  flops (-57.8 and -199.0 ps at SS): the path is deselected while `scan_en` is low and meets shift
+  timing by 6.2 ns, but no exception covers it yet;
+- the total cell count, 40% over the plan after routing with WALK_DEPTH at its floor.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -132,7 +142,8 @@ Known weaknesses, found by reasoning or by runs, and not yet answered:
   scratch tests used corrected copies.
 - The top misses the clock at placement by 105.8 ps on the 60.2 um spine (it met it by 9.9 ps
   on the 44 um spine), without timing-driven global placement (the placer's rebuffering stopped
-  on a port buffer, RSZ-2008); repair brings it to -2.0 ps at global route.
+  on a port buffer, RSZ-2008); repair brings it to -1.8 ps at global route and detailed routing
+  loses another 19 ps.
 - The top's clock script reads the registers' mean arrival with the `::clock_arrival`
   procedures that the sign-off SDC library loads, so the flow depends on that library.
 - The top's flow adds `set_false_path -setup` from `scan_en` and `test_mode` after the tree
@@ -141,8 +152,15 @@ Known weaknesses, found by reasoning or by runs, and not yet answered:
   tag enable, the write-through head step and the walk's directory grant), each named in the run's
   notes; the slice met the bar with 27 of 30 and 18 of 20.
 - The first ECO round's clock branches are placed by a fixed rule (sinks over 20 um from their
-  leaf buffer); it mended the clock slew but moved the port registers' mean, which is why the
-  port skew now fails.
+  leaf buffer); it mended the clock slew but moved the port registers' mean. The third round
+  answers the port skew with LVT cells on the response gate's branch, not with a rebuilt tree.
+- Each routed ECO round of the slice took about an hour in the detailed router, which ran full
+  passes over the die (the 0th found 964 violations in 25 min) for a few hundred changed nets.
+- The slice's timing views model `scan_in` with scalar setup and hold values (-142.6 and 190.7 ps
+  at SS), so the top's sign-off does not see the slew that the top's long scan wires bring; flat
+  timing does (the `scan_in` misses above).
+- The top's final report with the flow's own extraction read -20.82 ps, equal to sign-off's; the
+  flow's last repair ran on global-route parasitics, where it read -1.8 ps.
 - The top's IR-drop analysis assumes flip-chip bumps on a 40 um grid for each rail (integration
   notes, section 5); no chip floorplan confirms it.
 - The flow's clock scripts of the two levels share the leaf search and the SRAM clock hook-up as
