@@ -150,3 +150,83 @@ inside their outlines (net _20695_ on M4 at y = 345.50 um, inside u_slice_ne, wh
 script wrote for the slice took the top's file name. The script now numbers the netlists it
 writes; run again, all 22 top chains passed with the routed slice inside (0 failed), the longest
 of 1,716 flops.
+
+6 Flat timing and the rebudget
+==============================
+
+``scripts/flat_timing`` reads sign-off's routed netlists and extracted parasitics of both levels
+(``build/signoff/l2p_slice``, third ECO round; ``build/signoff/l2p_top``), one SPEF for the top and
+the slice's SPEF once for each of the four instances, with clocks propagated through both trees,
+one session a corner and mode (about 4 min each).
+
+Two faults of the script were found on the way and mended before the runs below. Its port-group
+section searched paths port by port and ran past its 30 min limit at SS on an earlier trial (a top
+with parasitics estimated from placement); it now reads pin arrivals and slacks from one timing
+update. Its output figures at first read the inside driver's slack, which also holds the driver's
+scan and other inside loads; they now read the slacks of the outside loads. The annotation check
+looked up only the first 100 of the 3,127 unannotated drivers; it now looks up all, and all 3,127
+have no load (the tree's dummy loads among them).
+
+Version 1 run (``L2P_BUDGETS=1``), then version 2 (``make flat-timing``); context slacks are the same
+in both, since the budgets do not enter flat timing:
+
+=======  =====  ==========  ==========  ==========  ==========  ==========
+Corner   Mode   nw          ne          sw          se          top
+=======  =====  ==========  ==========  ==========  ==========  ==========
+SS       func   +30.8       +31.5       -57.8       -199.0      -20.8
+SS       shift  +6,441.6    +6,445.2    +6,352.6    +6,211.4    +667.6
+FF       func   hold +4.2   hold +4.2   hold +4.2   hold +4.2   hold +2.7
+FF       shift  hold +4.6   hold +4.6   hold +4.6   hold +4.6   hold +2.7
+=======  =====  ==========  ==========  ==========  ==========  ==========
+
+Setup at SS and hold at FF are shown, in ps; hold at SS and setup at FF are positive everywhere
+(hold at SS at least +18.7, setup at FF at least +79.5). The two south misses run from the top's
+``scan_in[9]`` and ``scan_in[13]`` ports to ``u_slice_sw/fill_data_q[89]/SI`` and
+``u_slice_se/fill_data_q[89]/SI``: in func the top's SDC gives the scan ports the AXI budget of
+590 ps, the wire runs from the north edge to the south slices, and inside the slice the scan input
+passes the hold buffers that shift mode's 0 ps budget needs. The slice's timing view models that
+input with scalar values, so the top's sign-off does not see it. The path is deselected while
+``scan_en`` is low; no exception covers it yet. The top's own miss is the sign-off path of section 4.
+
+Port groups, worst port of the worst copy (``delay`` = what the outside takes, from the slice's
+mean clock arrival):
+
+==========  ====  ============================  ==========  ======  ============================  ==========  ======
+Group       Dir   SS worst port                 delay ps    v2 max  FF worst port                 delay ps    v2 min
+==========  ====  ============================  ==========  ======  ============================  ==========  ======
+req_valid   in    u_slice_ne/req_valid          291.4       351     u_slice_nw/req_valid          82.3        6
+req         in    u_slice_se/req_page[22]       533.3       575     u_slice_nw/req_tag[3]         65.3        17
+dir_fill    in    u_slice_se/fill_data[46]      498.1       616     u_slice_nw/dir_rsp_base[0]    48.2        6
+ctl_in      in    u_slice_se/wt_done_error      379.6       460     u_slice_nw/rsp_credit         37.5        -4
+rsp         out   u_slice_ne/rsp_valid          279.4       576     u_slice_sw/rsp_data[31]       -43.1       -48
+dir_axi     out   u_slice_se/dir_req_segment[4] 263.7       554     u_slice_ne/wt_data[2]         -60.2       -40
+ctl_out     out   u_slice_se/evt_wt_error       406.8       532     u_slice_nw/evt_wt_error       -45.6       -51
+==========  ====  ============================  ==========  ======  ============================  ==========  ======
+
+Under version 1 the check failed five groups (request payload, fill data and events over 400 ps;
+the three output groups under 0 ps at FF). The slice's own figures under version 1 came from a
+probe of each port's slack on the third round's database with sign-off's parasitics; the rule that
+turned both sides into version 2 is in the design plan, section 7.2, and at the head of
+``constraints/l2p_slice.budgets.tcl``. The slice's sign-off under version 2 (``signoff run
+signoff/l2p_slice.toml -D variant=eco3 --only slack,sdc,constrained,exceptions,clocks,electrical``)
+passed all six checks with setup +26.4 ps and hold +1.5 ps, as under version 1. Flat timing under
+version 2 passed every group but the minimum of ``dir_axi`` (-60.2 ps against -40), which is for
+the top to meet: 54 passed, 4 failed (the two ``scan_in`` paths, the top's own setup path and
+``dir_axi``). Short excerpt: ``flat_timing.txt``.
+
+Each bad input of the script failed as it must (``make flat-cases``): see section 7.
+
+7 Bad inputs of the flat timing script
+======================================
+
+``make flat-cases`` runs the script on each case of ``tests/cases/flat_*.sh``, each at SS in func on
+the routed levels of this record. Each failed as it must:
+
+    tests/cases/flat_fast_sw.sh fails as it must: FAIL SS func sw hold            (14 passed, 4 failed)
+    tests/cases/flat_wrong_spef.sh fails as it must: loaded nets without full parasitics
+                                                                                  (12 passed, 7 failed)
+    tests/cases/flat_tight_budgets.sh fails as it must: FAIL SS slice port group req
+                                                                                  (8 passed, 10 failed)
+
+``flat_tight_budgets`` is new: it gives every group a budget of 10 ps, which no wire from the spine
+meets, and so shows the budget comparison failing.

@@ -191,8 +191,48 @@ is named in the last column.
      - 0 (router)
      - \-
      - ``2026-12-20-slice-closure.rst``
+   * - l2p_slice
+     - a05ab26
+     - third ECO round (LVT response branch), whole sign-off
+     - +26.4
+     - 0
+     - +1.5 (FF)
+     - \-
+     - pass
+     - 53.7%
+     - ``2026-12-21-signoff.rst``
+   * - l2p_top
+     - a05ab26, spine 60.2 um
+     - detailed route, 0 violations in 1 h 53 min
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - ``2026-12-21-signoff.rst``
+   * - l2p_top
+     - a05ab26, spine 60.2 um
+     - whole sign-off of the routed top
+     - -20.8
+     - -51.1
+     - +2.7
+     - \-
+     - pass
+     - 85% (flow)
+     - ``2026-12-21-signoff.rst``
+   * - l2p_top flat
+     - a05ab26
+     - flat timing, four slices, extracted
+     - -199.0 (se, scan_in)
+     - \-
+     - +4.2 (FF)
+     - \-
+     - \-
+     - \-
+     - ``2026-12-21-signoff.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
-detailed router's own violations. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are
+detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are
 the frozen RTL; the top's global route used the views of the routed slice of 15:50, whose pins
 and outline equal the frozen slice's.

@@ -38,8 +38,8 @@ estimates.
 | core clock, slice | 1176 ps at SS | setup +26.4 ps, both budget versions | met | 2026-12-21-signoff |
 | hold, slice | 0 ps at SS, TT and FF, both modes | +1.5 ps | met | 2026-12-21-signoff |
 | core clock, top | 1176 ps at SS | setup -20.8 ps, 3 of 21,367 endpoints | missed (pending) | 2026-12-21-signoff |
-| hold, top | 0 ps, every corner and mode | met in sign-off's slack check | met | 2026-12-21-signoff |
-| port skew, slice | 5% of the period around the mean | 44.5 ps at SS (limit 58.8), 38.0 TT, 34.2 FF | met | 2026-12-21-signoff |
+| hold, top | 0 ps, every corner and mode | +2.7 ps | met | 2026-12-21-signoff |
+| port skew | 5% of the period around the mean | slice 44.5 ps at SS (limit 58.8); top 32.0 ps (clk), 11.2 ps (hclk) | met | 2026-12-21-signoff |
 | clock slew, slice | 60 ps at TT | 42.9 ps | met | 2026-12-21-signoff |
 | data slew, top | 320 ps | 41 pins over at SS, worst 395.7 ps | missed (pending) | 2026-12-21-signoff |
 | hit latency, worst slice | at most 9 cycles | 8 cycles | met | sign-off bench, slice run |
@@ -54,11 +54,11 @@ estimates.
 | SLVT share | at most 25% per level | 0% at both levels | met | 2026-12-21-signoff |
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6, top up to M7; 198 top shapes on M2-M4 inside the slices' edges | missed (pending) | 2026-12-21-signoff |
 | static IR drop | 1% slice, 2% top | slice 1.37% (VSS); top 4.17% (VDD) | missed (pending) | 2026-12-21-signoff |
-| DRC and LVS | no class beyond a stock block's | slice drc and lvs pass; top lvs passes, drc see record | slice met | 2026-12-21-signoff |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains; shift simulation of the routed slice passes | met | 2026-12-21-signoff |
+| DRC and LVS | no class beyond a stock block's | drc and lvs pass at both levels (the top's deck on 245 of its 1,221 windows, as sign-off draws them) | met | 2026-12-21-signoff |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); shift simulation of both routed levels passes | met | 2026-12-21-signoff |
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | in the SDC; sign-off's constraint checks pass at both levels | met | 2026-12-21-signoff |
-| coverage | 90% of lines and branches | slice run 100% and 100% | met | 2026-12-20-slice-closure |
-| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20, top passes | met | 2026-12-21-signoff |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | met | 2026-12-21-signoff |
+| mutants | 26 of 30 and 14 of 20 | slice 27 of 30 and 18 of 20, top 26 of 30 and 18 of 20 | met | 2026-12-21-signoff |
 | flat timing, four contexts | no negative slack after one rebudget | nw +30.8, ne +31.5 ps; sw -57.8 and se -199.0 ps (scan_in to the first scan flop, func); hold +4.2 ps at FF | missed (pending) | 2026-12-21-signoff |
 
 ![Routed slice after the third ECO round: signal wires on M3 (blue), M4 (red), M5 (green) and M6 (orange)](runs/img/l2p_slice_route.png)
