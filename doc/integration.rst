@@ -142,21 +142,27 @@ clock.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout. The timing views
-are written one corner per session, so that the fast view carries the fast
-clock-to-output.
+``make views-slice`` and ``make views-top`` build the views below from the
+final database of each level, into ``build/l2p_slice/views`` and
+``build/l2p_top/views``. The timing views are written one corner per session,
+so that the fast view carries the fast clock-to-output, and from the
+functional SDC without a driving cell.
 
 =================================  ===========================  ===========================
 View                               ``l2p_slice``                ``l2p_top``
 =================================  ===========================  ===========================
 layout (GDS)                       yes                          yes, slices included
 abstract (LEF)                     yes                          yes
-timing model (Liberty)             SS and FF                    SS and FF
+timing model (Liberty)             SS, TT and FF                SS, TT and FF
 netlist (Verilog, with scan)       yes                          yes
-parasitics (SPEF)                  SS and FF                    SS and FF
-constraints (SDC)                  ``func`` and ``shift``,      ``func`` and ``shift``
-                                   budgets version 1 and 2
-flat timing summary                n/a                          one per slice context
-                                                                (nw, ne, sw, se)
-hit latency from the testbench     n/a                          cycles, worst slice
+parasitics (SPEF)                  one file; the kit has one    one file
+                                   set of extraction rules
+constraints (SDC)                  ``func`` and ``shift`` in    ``func`` and ``shift`` in
+                                   ``constraints/``, budgets    ``constraints/``
+                                   versions 1 and 2 in
+                                   ``l2p_slice.budgets.tcl``
+flat timing summary                n/a                          ``scripts/flat_timing``, one
+                                                                row per slice context (nw,
+                                                                ne, sw, se) and the top
+hit latency from the testbench     n/a                          8 cycles, worst slice
 =================================  ===========================  ===========================
