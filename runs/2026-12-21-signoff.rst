@@ -126,7 +126,19 @@ Diagnosis and what was done:
 - ir: the worst point lies inside the south-east slice's outline. The top joins each slice's M6
   straps only through its M7 straps at a 10.8 um pitch.
 
-Every miss is a row of ``signoff/pending``.
+Every miss is a row of ``signoff/pending``, including the level check, which fails while the
+slice's own run fails on its IR drop.
+
+The run was repeated with ``--record`` once the allowances were in (53 min at 8 cores), which gave
+``runs/signoff.csv`` the top's rows: 24 checks pass (drc, lvs, equiv, structure, crossings, bench,
+gatesim, coverage with 100% of lines and 99.5% of branches, mutants 26 of 30 and 18 of 20, clocks
+with a port skew of 32.0 ps on clk and 11.2 ps on hclk at SS, hold +2.7 ps, power 185.3 mW at SS
+on the workload), and macros, ir, slack, electrical and levels stay open on their pending rows:
+
+    SIGNOFF OPEN l2p_top (not signed off): 24 passed; open: macros, ir, slack, electrical, levels
+
+The drc check ran the deck on 245 of the die's 1,221 windows, as sign-off draws them, and judged
+no marker outside the rules that stock blocks break too. Verdict lines: ``l2p_top_signoff.txt``.
 
 5 Own checks on the routed levels
 =================================

@@ -17,3 +17,22 @@ l2p_slice,setup_slack_ns,0.026367
 l2p_slice,synth_cells,24064
 l2p_slice,timed_endpoints,31916
 l2p_slice,wire_length_um,283061
+l2p_top,bench_cycles,13140
+l2p_top,bench_hit_accept_pct,100
+l2p_top,bench_hit_latency_cycles,8
+l2p_top,bench_power_from_ns,4828
+l2p_top,bench_power_to_ns,15406
+l2p_top,bench_walks_in_flight,32
+l2p_top,cell_area_um2,6896.11
+l2p_top,core_area_um2,114939
+l2p_top,die_area_um2,116443
+l2p_top,excepted_endpoints,5004
+l2p_top,exceptions,18
+l2p_top,hold_slack_ns,0.002655
+l2p_top,max_delays_ns,1.176
+l2p_top,period_ns,1.176
+l2p_top,power_mw,185.269
+l2p_top,setup_slack_ns,-0.020823
+l2p_top,synth_cells,34197
+l2p_top,timed_endpoints,43456
+l2p_top,wire_length_um,429201

@@ -221,9 +221,11 @@ puts ""
 # drives; for an output, the time that the outside takes from the cell inside
 # that drives the port to the capturing register, counted as the slice's
 # set_output_delay counts it (the period, or zero for hold, plus the mean, less
-# the required time there). SS gives the -max figures and FF the -min ones; the
-# worst copy of each port group is the basis of the budgets. Pin arrivals and
-# slacks come from one timing update, so the section costs no path search.
+# the required time there, read through the slacks of the cells outside that
+# the port drives). SS gives the -max figures and FF the -min ones; the worst
+# copy of each port group is compared with the group's budget, -max no larger
+# and -min no smaller. Pin arrivals and slacks come from one timing update, so
+# the section costs no path search.
 if {$mode eq "func"} {
   set delay [expr {$corner eq "SS" ? "max" : "min"}]
   set period [get_property [get_clocks clk] period]
