@@ -12,10 +12,11 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
 **Status: not signed off.** Both levels reach GDS from the RTL frozen at commit a05ab26 (design
 plan, section 10), and each has had a whole `signoff run`. The slice, after three scripted ECO
-rounds, passes 25 checks, among them drc, lvs, equivalence, timing at every corner and mode, port
-skew, the bench on the netlist, coverage and mutants; its static IR drop (1.37% against 1%) is
-open. The top's first detailed route on the 60.2 um spine converged to 0 violations; its sign-off
-run misses setup by 20.8 ps on three endpoints, the slew limit on 41 pins, the IR drop (4.17%
+rounds, passes 25 checks, among them drc, lvs, equivalence, timing at every corner and mode, the
+bench on the netlist, coverage and mutants; its clock check failed in that run only on the pending
+row of the port skew, which it no longer missed (44.5 ps), and passed when run again without the
+row. Its static IR drop (1.37% against 1%) is open. The top's first detailed route on the 60.2 um
+spine converged to 0 violations; its recorded sign-off run passes 24 checks and misses setup by 20.8 ps on three endpoints, the slew limit on 41 pins, the IR drop (4.17%
 against 2%) and the slice LEF check, all listed in `signoff/pending`. Flat timing of the top with
 all four routed slices and their extracted parasitics has run in both modes at SS and FF, and the
 slice's port budgets were revised once from it (design plan, section 7.2). Figures come from the
