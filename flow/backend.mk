@@ -74,11 +74,7 @@ $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/5_route.odb
 # ---- ECO on the routed slice --------------------------------------------------------------
 # eco.tcl repairs what the extracted timing still misses and writes the fill
 # database of its own variant, which the flow then finishes as usual. With
-# nothing to repair it writes the routed database unchanged. A pin left without
-# access point (DRT-1231) ends the router's session; the round then runs again,
-# at most twice, with every net of the stuck pins' cells routed again.
-# ECO_STUCK_PINS on make's command line names such pins from the start (a
-# dollar sign in a name is written twice there).
+# nothing to repair it writes the routed database unchanged.
 # $(1) variant, $(2) database it starts from
 define eco_round
 	@mkdir -p $(SLICE_RESULTS)/$(1)
@@ -86,16 +82,11 @@ define eco_round
 	cp -p $(ROUTE_DIR)/5_route.sdc $(SLICE_RESULTS)/$(1)/6_1_fill.sdc
 	ODB=$(2) SPEF=$(SLICE_RESULTS)/$(1)/eco_before.spef \
 	  $(openroad_run) -log $(BACKEND_LOG)/$(1)_extract.log flow/lib/extract.tcl > /dev/null
-	$(call timed,$(1),stuck='$(ECO_STUCK_PINS)'; for attempt in 1 2 3; do \
-	  ECO_STUCK_PINS="$$stuck" L2P_FLOW=1 L2P_SDC=constraints/l2p_slice.func.sdc DONT_USE='$(DONT_USE)' \
-	    SPEF=$(SLICE_RESULTS)/$(1)/eco_before.spef \
-	    SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
-	    ODB=$(2) OUT=$(SLICE_RESULTS)/$(1) \
-	    $(openroad_run) -log $(BACKEND_LOG)/$(1).log $(SLICE_FLOW_TCL)/eco.tcl > /dev/null && break; \
-	  pins=$$(grep -o 'Pin [^ ]* does not have access point' $(BACKEND_LOG)/$(1).log | awk '{print $$2}' | sort -u); \
-	  if [ -z "$$pins" ] || [ $$attempt -eq 3 ]; then exit 1; fi; \
-	  echo "$(1): DRT-1231 on $$pins (attempt $$((attempt + 1)))"; stuck="$$stuck $$pins"; \
-	done)
+	$(call timed,$(1),L2P_FLOW=1 L2P_SDC=constraints/l2p_slice.func.sdc DONT_USE='$(DONT_USE)' \
+	  SPEF=$(SLICE_RESULTS)/$(1)/eco_before.spef \
+	  SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
+	  ODB=$(2) OUT=$(SLICE_RESULTS)/$(1) \
+	  $(openroad_run) -log $(BACKEND_LOG)/$(1).log $(SLICE_FLOW_TCL)/eco.tcl > /dev/null)
 	@test -f $(SLICE_RESULTS)/$(1)/6_1_fill.odb || { echo "eco.tcl wrote no database"; exit 1; }
 	$(call timed,$(1)_final,$(call backend_orfs,$(1),do-6_final.sdc do-6_report do-gds))
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(SLICE_RESULTS)/$(1)/6_final.def $(BACKEND_LOG)/l2p_slice_$(1).png $(KIT_LEFS)

@@ -25,8 +25,11 @@ top_libs = $(call kit_libs,$(1)) $(PLATFORM_LIBS)/fakeram_256x64.lib
 # at SS and hold at FF. The tree step repairs nothing itself: clock.tcl
 # rereads the constraints once the tree exists and repairs then. The nets that
 # feed all four slices run about 250 um and missed the 320 ps slew limit by up
-# to 43 ps at global route, so repair keeps 15% off the slew and load limits;
-# hold keeps 12 ps, since one FF endpoint ended at -0.4 ps with 8. Setup keeps
+# to 43 ps at global route. With 15% kept off the limit, ten of them still
+# ended up to 52 ps over it once routed (fill_data: 65 fF of wire where the
+# estimate had less), so repair keeps 30% off the slew limit and 15% off the
+# load limit. Hold keeps 12 ps, since one FF endpoint ended at -0.4 ps with 8
+# and the second route at +0.4 ps. Setup keeps
 # 35 ps at the tree and global route: the first route's extraction read the
 # worst paths up to 65 ps worse than its global route had (coupling on the
 # write-through data into u_wt_stage), and 10 ps left -20.8 ps. route.tcl
@@ -40,8 +43,8 @@ TOP_BACKEND_SETTINGS = \
   ADDITIONAL_LIBS='$(PLATFORM_LIBS)/fakeram_256x64.lib $(SLICE_VIEWS)/l2p_slice_SS.lib' \
   ADDITIONAL_GDS=$(SLICE_VIEWS)/l2p_slice.gds \
   SETUP_SLACK_MARGIN=35 \
-  HOLD_SLACK_MARGIN=8 \
-  SLEW_MARGIN=15 \
+  HOLD_SLACK_MARGIN=12 \
+  SLEW_MARGIN=30 \
   CAP_MARGIN=15 \
   L2P_SDC=$(PROJECT)/constraints/l2p_top.func.sdc \
   CTS_BUF_LIST=BUFx12_ASAP7_75t_R \

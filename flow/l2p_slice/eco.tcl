@@ -1,8 +1,7 @@
 # ============================================================================
 # eco.tcl : timing ECO on the routed slice
 # ============================================================================
-# Environment: ODB, SPEF, OUT, SLOW_LIBS, FAST_LIBS, L2P_SDC, DONT_USE and
-# ECO_STUCK_PINS (optional).
+# Environment: ODB, SPEF, OUT, SLOW_LIBS, FAST_LIBS, L2P_SDC and DONT_USE.
 # Writes OUT/6_1_fill.odb, which the flow finishes as a fill database.
 
 define_corners slow fast
@@ -75,8 +74,8 @@ puts "eco.tcl: $::clock_leaves_split clock leaves split"
 
 repair_design
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
-# so hold keeps 5 ps.
-repair_timing -setup_margin 5 -hold_margin 5 -verbose
+# and routing every net again moves slack by up to 7 ps, so both keep 10 ps.
+repair_timing -setup_margin 10 -hold_margin 10 -verbose
 
 # ---- legalise new and resized cells only -------------------------------------------------
 # Cells that kept their master and place are locked, so legalisation moves
@@ -107,68 +106,29 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# ---- wires of changed nets ----------------------------------------------------------------
+# ---- wires of every signal net --------------------------------------------------------------
+# Routing only the changed nets stopped the router three times with DRT-1231:
+# in its later passes it rips up untouched nets, whose pins got no access
+# points in an incremental run, and the error ends the session. Every signal
+# net is therefore routed again from its global route, which costs one
+# detailed route and keeps the guides of the unchanged nets.
 set after [net_pins $block]
 set changed 0
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   incr changed
 }
-puts "eco.tcl: $changed nets to route again"
+puts "eco.tcl: $changed nets changed"
 
-# ---- neighbours of the new cells ---------------------------------------------------------
-# A cell placed beside a routed pin can leave that pin without an access point
-# (DRT-1231), which stops the router late in its passes. The nets of every
-# cell that a new or moved cell touches are routed again as well.
-set touching 0
-set margin [expr {[$block getDbUnitsPerMicron] / 4}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-    if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-    foreach pin [$other getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touching
-      }
-    }
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
 }
-puts "eco.tcl: $touching nets beside new cells to route again"
-
-# ---- pins left without access in an earlier attempt -----------------------------------------
-# DRT-1231 ends the session, so the make rule runs the round again with the
-# stuck pins in ECO_STUCK_PINS, and every net of their cells is routed again.
-set stuck 0
-# The names are split at blanks, not read as a Tcl list, which would take
-# the backslashes of their escaped brackets.
-set names [expr {[info exists ::env(ECO_STUCK_PINS)] ? $::env(ECO_STUCK_PINS) : {}}]
-foreach pin [regexp -all -inline {\S+} $names] {
-  set term [$block findITerm $pin]
-  if {$term eq "NULL"} {
-    error "eco.tcl: stuck pin $pin not found"
-  }
-  foreach other [[$term getInst] getITerms] {
-    set net [$other getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stuck
-    }
-  }
-}
-puts "eco.tcl: $stuck nets of cells with stuck pins to route again"
+puts "eco.tcl: $unrouted nets to route again"
 
 global_route -end_incremental
 
