@@ -382,5 +382,8 @@ the rebuilt design, a cover is marked open.
      - Clock leaf splitting and the response branch's threshold swap move
        into the tree stage, and an ECO round legalizes only the cells that
        repair added or resized.
-     - Slice flow run. Open: a round still routes the whole die, about
-       45 minutes, and stopped three times on DRT-1231
+     - Slice flow run. Not met after three attempts (changed nets alone,
+       new cells padded, the stuck pins' nets added), each stopped by
+       DRT-1231 on a scan pin of an untouched net. The round now routes
+       every signal net again from its guides (51 minutes of detailed
+       routing at 10 threads) and closes hold

@@ -72,9 +72,10 @@ $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/5_route.odb
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(ROUTE_DIR)/6_final.def $(BACKEND_LOG)/l2p_slice_route.png $(KIT_LEFS)
 
 # ---- ECO on the routed slice --------------------------------------------------------------
-# eco.tcl repairs what the extracted timing still misses and writes the fill
-# database of its own variant, which the flow then finishes as usual. With
-# nothing to repair it writes the routed database unchanged.
+# eco.tcl corrects two faults of the routed tree (shared SRAM clock leaves and
+# the early input places), repairs what the extracted timing still misses and
+# writes the fill database of its own variant, which the flow then finishes as
+# usual.
 # $(1) variant, $(2) database it starts from
 define eco_round
 	@mkdir -p $(SLICE_RESULTS)/$(1)

@@ -7,7 +7,7 @@
 TOP_RESULTS   := $(BUILD)/l2p_top/results/asap7/l2p_top
 TOP_ROUTE_DIR := $(TOP_RESULTS)/route
 TOP_ECO_DIR   := $(TOP_RESULTS)/eco
-TOP_FINAL_DIR := $(TOP_ROUTE_DIR)
+TOP_FINAL_DIR := $(TOP_ECO_DIR)
 TOP_VIEWS     := $(BUILD)/l2p_top/views
 TOP_LOG       := $(BUILD)/backend_top
 TOP_FLOW_TCL  := $(PROJECT)/flow/l2p_top
@@ -96,13 +96,11 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 
 # ---- ECO on the routed top ---------------------------------------------------------------
 # Detailed routing moves slew and setup past what global-route parasitics
-# showed, so eco.tcl repairs slew, setup and hold on the extracted database
-# and routes the changed nets globally; eco_route.tcl routes them in detail
-# in a session of its own. Together they write the fill database of their own
-# variant, which the flow then finishes as usual; with nothing to repair,
-# eco.tcl writes the routed database unchanged. The views still come from the
-# route variant: on the first route the router's set-up for 643 changed nets
-# grew past 14 GB at 4 threads before its first pass was a tenth done.
+# showed, so eco.tcl repairs slew, setup and hold on the extracted database.
+# Slew drivers take LVT first, which needs no routing; whatever is left is
+# repaired and routed globally, and eco_route.tcl routes it in detail in a
+# session of its own. Together they write the fill database of their own
+# variant, which the flow then finishes as usual and the views read.
 $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl \
                             $(TOP_FLOW_TCL)/slice_hold.tcl flow/lib/extract.tcl
 	@mkdir -p $(TOP_ECO_DIR)

@@ -35,11 +35,9 @@ proc report_left {} {
   puts "eco.tcl: $electrical slew and capacitance violations"
   return [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical > 0}]
 }
-if {![report_left]} {
-  puts "eco.tcl: nothing left to repair"
-  write_db $::env(OUT)/6_1_fill.odb
-  exit
-}
+# The clock edits below apply to every routed tree, so the round never ends
+# here.
+report_left
 
 # ---- connectivity before the edits ----------------------------------------------------
 # A net is rerouted when any of its pins was added, removed, moved or resized.
@@ -71,6 +69,61 @@ global_route -start_incremental
 # ---- long clock leaves -------------------------------------------------------------------
 source $::env(PROJECT)/flow/lib/clock_leaves.tcl
 puts "eco.tcl: $::clock_leaves_split clock leaves split"
+
+# ---- SRAM clock pins that share a leaf ------------------------------------------------------
+# Each SRAM's clock pin joins the leaf nearest to it, so two tag SRAMs can land
+# on one leaf. Their 50 fF then broke the 60 ps clock slew limit at TT on the
+# leaf's register. Every SRAM after the first on a leaf gets a buffer of its
+# own, fed from the leaf buffer's input so that the stage count stays.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set sram_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set srams {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} { lappend srams $pin }
+  }
+  foreach pin [lrange $srams 1 end] {
+    set name clock_sram_$sram_split
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    $pin disconnect
+    $pin connect $branch
+    incr sram_split
+  }
+}
+puts "eco.tcl: $sram_split SRAM clock pins on buffers of their own"
+
+# ---- input capture clocks -----------------------------------------------------------------
+# The clock gates of the seven input places hang straight off leaves of the
+# register tree, so their registers, two fifths of the port registers, are
+# clocked up to 72 ps before the port registers' mean at SS, where the port
+# skew limit is 58.8 ps. Two small buffers ahead of each gate move them about
+# 50 ps later. Their paths out have over 500 ps of setup slack.
+set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+foreach gate [$block getInsts] {
+  if {![string match {u_input.g_place*.u_gate.u_icg} [$gate getName]]} continue
+  lassign [$gate getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set load [$gate findITerm CLK]
+  foreach stage {0 1} {
+    set pin [get_pins [get_full_name [sta::find_instance [[$load getInst] getName]]]/[[$load getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name input_clock_delay_${delayed}_$stage
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+  incr delayed
+}
+puts "eco.tcl: $delayed input place clock gates delayed"
 
 repair_design
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,

@@ -3,7 +3,7 @@
 # ============================================================================
 # Environment: ODB, SPEF, OUT, SLOW_LIBS, FAST_LIBS, L2P_SDC, DONT_USE.
 # Writes OUT/eco_global.odb and OUT/eco.guide for eco_route.tcl, or, with
-# nothing to repair, OUT/6_1_fill.odb unchanged.
+# nothing to repair or threshold swaps alone, OUT/6_1_fill.odb.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -42,6 +42,28 @@ proc report_left {label} {
 }
 if {![report_left "routed"]} {
   puts "eco.tcl: nothing left to repair"
+  write_db $::env(OUT)/6_1_fill.odb
+  exit
+}
+
+# ---- slew by threshold swaps ---------------------------------------------------------------
+# A driver that misses the slew limit takes the LVT flavour of its cell. The
+# flavours share one layout apart from the implant, so no pin moves and no
+# wire is routed again; with nothing else left the round ends here.
+with_output_to_variable violators { report_check_types -max_slew -violators }
+set swapped 0
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} continue
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L name]} continue
+  set faster [[ord::get_db] findMaster $name]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
+  $inst swapMaster $faster
+  incr swapped
+}
+puts "eco.tcl: $swapped slew drivers swapped to LVT"
+if {![report_left "threshold swaps"]} {
   write_db $::env(OUT)/6_1_fill.odb
   exit
 }

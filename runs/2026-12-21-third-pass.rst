@@ -1,0 +1,134 @@
+==================================================
+Third pass: slice ECO round and the top laid again
+==================================================
+
+This pass finishes the slice's routed ECO round, signs the slice off as a
+whole, and lays the top out again from synthesis on the final slice views.
+The RTL and the slice's layout up to its detailed route are those of the
+second pass (commit e19e2da, flow of commit 5d385cc, record
+``runs/2026-12-21-closure.rst``). Figures are at SS with 5% OCV and 35 ps
+setup uncertainty unless a line says otherwise. Thread counts are given with
+each run, since the detailed router repeats exactly only at a fixed count.
+
+1 Slice ECO round, every net routed again
+=========================================
+
+The three earlier attempts routed only the changed nets and their
+neighbours, and each stopped in a later pass of the detailed router with
+DRT-1231 on the SI pin of a scan flop that the round had not touched. In
+those passes the router rips up nets around its violations, and the pins
+of an untouched net have no access points in an incremental run, so the
+error ends the session. The round now destroys the wires of every signal
+net after its edits and routes them all again from the kept guides
+(commit afecbef). Repair keeps 10 ps of setup and hold margin, since a
+whole detailed route moves slack by several picoseconds.
+
+``make eco-slice THREADS=10``, with the top's placement beside it:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+repair              1 cell swapped to LVT for setup; 566 hold buffers for 560
+                    endpoints (+0.4% area)
+nets                1,132 changed; 31,056 unrouted
+detailed route      12,773, 1,498, 899, 16, 0 violations; 51 min at 10
+                    threads, 17.9 GB peak
+round, final        3,306 s and 266 s
+flow's final        setup +13.01 ps, no hold or slew violation
+views               hold at FF +6.10 ps, at TT +11.07 ps, at SS +20.29 ps
+==================  ==========================================================
+
+The placed abstract and the views of this database give byte-equal LEFs.
+
+2 Slice sign-off
+================
+
+``signoff run signoff/l2p_slice.toml -D variant=eco -j 4 --record`` (commit
+afecbef, the slice's hold row taken out of ``signoff/pending`` first; the
+verdict lines are in ``runs/l2p_slice_signoff.txt``) passed 27 checks and
+failed one:
+
+    FAIL  clocks       7 of 10 items passed, 808 s
+            fail port_skew/func/SS/clk: 0.07151 ns (at most 0.0588), u_input.g_place[5].held[34]$_DFF_P_/CLK at 0.3679, mean 0.4394; 246 of 1415 port registers over
+            fail slew/func/TT: 65.869 ps (at most 60), u_lookup.wt_push_data[2]$_DFF_P_/CLK; 1 of 7431 pins over
+            fail slew/shift/TT: 65.869 ps (at most 60), u_lookup.wt_push_data[2]$_DFF_P_/CLK; 1 of 7431 pins over
+
+Slack passed with setup +13.0 ps and hold +8.0 ps, the IR drop with 0.67%
+(VDD) and 0.63% (VSS), and drc, lvs, equivalence, the bench on the netlists
+(gatesim 24 of 24) and the mutants passed. The same clocks check on the
+route variant, before the ECO round (``--only clocks``), read 71.9 ps and
+66.0 ps on the same pins, so both misses come from the tree stage of the
+second pass and not from the round.
+
+3 Slice clock faults
+====================
+
+The sink arrivals of sign-off's SS timing put all 246 early port registers
+in ``u_input.g_place[*].held``: its 574 registers arrive between 367.9 and
+403.4 ps, against the port registers' mean of 439.4 ps. The seven input
+places each have a clock gate that hangs straight off a leaf of the
+register tree, so their registers miss the levels that the other port
+registers pass. The first pass met the limit at 44.5 ps only after its
+ECO rounds had moved clock leaves; the tree stage of the second pass builds
+the branches as the tree builder leaves them.
+
+The clock slew miss is on a leaf that drives the clock pins of the tag
+SRAMs of ways 0 and 1 (25 fF each), one register and a load cell: 59 fF in
+all, 61.5 ps at the buffer and 65.9 ps at the register at TT. The tree
+stage joins each SRAM to the leaf nearest its clock pin, and both tag SRAMs
+chose this one.
+
+A trial on the ECO database with its extracted SS parasitics put one BUFx2
+ahead of each input place's gate: the 574 registers moved from 417.4 to
+442.5 ps mean (no OCV), setup stayed at +13.0 ps, and the paths out of these
+registers keep over 500 ps of setup slack. One buffer would leave about
+2 ps to the skew limit, so the ECO round now puts two in series ahead of
+each gate, and gives every SRAM after the first on a leaf a BUFx12 of its
+own, fed from the leaf buffer's input. The round was run again from the
+routed database with both edits (variant ``eco_next``, 4 threads, beside
+the top's detailed route): 1 SRAM clock pin moved, 7 gates delayed, 818 hold
+buffers for 834 endpoints, 1,589 nets changed and 31,622 unrouted.
+
+4 Top laid out again
+====================
+
+The top was built again from synthesis (``make synth-top``, then ``make
+final-top THREADS=11``), so that its synthesis read the placed abstract
+whose LEF equals the views, and its floorplan, placement, tree and routes
+read the views of the slice's ECO variant of section 1. Two settings changed
+with it (commit afecbef). The second pass ended with ten slew misses of up
+to 52 ps on the ``fill_data`` nets that feed three slices (65 fF of wire
+behind a BUFx3), so repair at the tree and at global route keeps 30% off the
+slew limit instead of 15%. Hold keeps 12 ps instead of 8, since the second
+pass left +0.4 ps at sign-off.
+
+==============  ========  ===================================================
+Stage           Time      Result
+==============  ========  ===================================================
+synthesis       48 s      slice master from the abstract, equal to the views
+floorplan       59 s
+placement       635 s     timing-driven
+clock tree      278 s     2,430 hold buffers
+global route    1,041 s   0 overflow; setup +36.7 ps; 227 slew misses at the
+                          30% margin repaired (141 cells resized, 17
+                          buffers); 124 hold buffers
+detailed route  4,898 s   12,437, 1,307, 617, 14, 0 violations (11 threads)
+final           304 s     setup +23.2 ps, no hold violation, 3 slew misses
+                          (``place6424/Y`` 338.6 ps)
+==============  ========  ===================================================
+
+A trial of the same settings on the slice views of the second pass, at 4
+threads and stopped at global route, gave setup +35.3 ps and 0 overflow, with
+5,218 hold buffers at the tree: the views of the ECO variant carry other
+hold arcs than those of the route variant.
+
+The margin took the slew misses from ten to three, and the worst from 372 to
+339 ps. Detailed routing still adds about 50% to the slew that global route
+estimates on these nets, more than any margin that repair can keep without
+upsizing every net. The top's routed ECO stage now swaps a slew driver to
+its LVT flavour first, which changes no pin and needs no routing. On this
+database the three swaps removed every slew miss, with setup unchanged
+at +23.2 ps. The ECO's timer also read hold -0.7 ps at one register of the
+write-through queues of ``u_axi_master``, which capture the slices' ``wt_*``
+outputs, so the round added 5 hold buffers and routed 27 nets in detail
+(``eco_route.tcl``, 8 threads).

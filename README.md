@@ -12,22 +12,21 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
 ## Status
 
-**Not signed off.** The design is in its second pass through layout, which answers the findings
-on the first routed pass (design review, section 4). The RTL is the frozen RTL with one change,
-the `test_mode` bypass of the reset synchronizers (commit e19e2da, design plan, section 10). The
-first pass reached GDS at both levels and had a whole sign-off run of each (record
-`runs/2026-12-21-signoff.rst`). In the second pass the slice was rebuilt with its new tag SRAM grid and routed
-to 0 violations, and its static IR drop now passes (0.67% against 1%). Its routed ECO round, which
-adds 41 hold buffers for the scan links that miss hold at FF by up to 6.1 ps, stopped three times
-in detailed routing on a scan pin without access point (a different one each time) and was
-running again when this was written, so the slice has no whole sign-off run of the second pass. The top was rebuilt on the new grid with
-timing-driven placement and routed to 0 violations on the views of the routed slice before its ECO
-round. Sign-off's checks of that top (`--only`, all but drc, lvs and the function checks) pass
-setup (+32.9 ps) and hold (+0.4 ps) in both modes, the IR drop (0.74% against 2%), the port
-budgets, crossings and equivalence; it misses the slew limit on 10 pins, and its slice LEF and
-its wires along the north slices' edges fail, since the top's synthesis carried the placed
-abstract's obstructions into its layout (fixed in the flow, the top must be laid out again).
-Figures name their record in the table; `signoff/pending` lists every miss.
+**Not signed off.** The design is in its third pass through layout (record
+`runs/2026-12-21-third-pass.rst`), which answers the findings on the first routed pass (design
+review, section 4). The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset
+synchronizers (commit e19e2da, design plan, section 10). The slice's routed ECO round now routes
+every signal net again and closes hold at FF. The slice's whole sign-off run of this pass passed
+27 checks and failed `clocks` alone: the input places' registers are clocked up to 71.5 ps before
+the port registers' mean (limit 58.8 ps), and one register on the leaf of two tag SRAMs sees
+65.9 ps of clock slew at TT (limit 60). Both come from the tree stage and were already in the
+second pass's routed slice. The ECO round now also delays the input places' clock gates and gives
+a second SRAM on a leaf its own buffer; that round has routed clean (variant `eco_next`) and is
+being judged, and the top has not yet been built on its views. The top was laid out again from
+synthesis on the views of the slice's ECO variant, so its slice LEF and the band along the north
+slices' edges are now those of the views; its flow ended at +23.2 ps of setup with 3 slew misses,
+which its routed ECO stage removes by threshold swaps. Figures name their record in the table;
+`signoff/pending` lists every miss.
 
 ## Targets and measured results
 
