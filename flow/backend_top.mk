@@ -97,9 +97,9 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 # ---- ECO on the routed top ---------------------------------------------------------------
 # Detailed routing moves slew and setup past what global-route parasitics
 # showed, so eco.tcl repairs slew, setup and hold on the extracted database.
-# Slew drivers take LVT first, which needs no routing; whatever is left is
-# repaired and routed globally, and eco_route.tcl routes it in detail in a
-# session of its own. Together they write the fill database of their own
+# Slew drivers take LVT first, which needs no routing. When anything is left
+# it is repaired, and every signal net is routed again: eco.tcl routes
+# globally, eco_route.tcl in detail in a session of its own. Together they write the fill database of their own
 # variant, which the flow then finishes as usual and the views read.
 $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl \
                             $(TOP_FLOW_TCL)/slice_hold.tcl flow/lib/extract.tcl
@@ -114,7 +114,7 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_FLOW_TCL)/eco.tcl
 	  SLOW_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib" \
 	  FAST_LIBS="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib" \
 	  $(openroad_run) -log $(TOP_LOG)/eco.log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
-	$(call top_timed,eco_route,OUT=$(TOP_ECO_DIR) ECO_LOG=$(TOP_LOG)/eco_route.log \
+	$(call top_timed,eco_route,OUT=$(TOP_ECO_DIR) \
 	  $(openroad_run) -log $(TOP_LOG)/eco_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null)
 	@test -f $(TOP_ECO_DIR)/6_1_fill.odb || { echo "the top ECO wrote no fill database"; exit 1; }
 	$(call top_timed,eco_final,$(call top_backend_orfs,eco,do-6_final.sdc do-6_report do-gds))

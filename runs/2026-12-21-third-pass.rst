@@ -132,3 +132,140 @@ at +23.2 ps. The ECO's timer also read hold -0.7 ps at one register of the
 write-through queues of ``u_axi_master``, which capture the slices' ``wt_*``
 outputs, so the round added 5 hold buffers and routed 27 nets in detail
 (``eco_route.tcl``, 8 threads).
+
+5 Slice ECO round with the clock edits
+======================================
+
+The round with both clock edits (commit 90eb6d2) was run by hand with the
+make rule's commands into its own variant while the first ECO variant stayed
+in use by the top, at 4 threads:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+edits               1 SRAM clock pin on a buffer of its own, 7 input place
+                    gates behind two BUFx2 each
+repair              1 cell swapped to LVT for setup; 818 hold buffers for 834
+                    endpoints
+nets                1,589 changed; 31,622 unrouted
+detailed route      12,850, 1,471, 882, 9, 1, 1, 0 violations; 1 h 23 min at
+                    4 threads, 15.7 GB peak
+flow's final        setup +13.60 ps, no slew violation
+==================  ==========================================================
+
+``signoff run ... -D variant=eco_next --only clocks,slack,electrical``
+passed all three; clocks failed only on the three pending rows of the two
+faults, which were then removed. The variant then replaced the first one as
+the slice's ECO variant, whose products are newer than the script that made
+them, and the first variant was kept as ``eco_first``. The views of the new
+variant were written with ``make views-slice``. The whole sign-off run of
+this database is in section 8.
+
+6 Top sign-off
+==============
+
+The top's ECO stage was run by hand (the make rule would have rebuilt the
+slice's ECO round, whose script had changed). Its three threshold swaps
+removed the slew misses; its timer then read hold -0.7 ps at one register of
+``u_axi_master``'s write-through queues, and it added 5 hold buffers. Its
+detailed route of the 27 changed nets stopped after the first pass with
+
+    [ERROR DRT-1231] Pin u_dir_cache.g_lru\[112\].value\[1\]$_DFF_P_/D does not have access point
+
+on a net that the round had not touched, as in the slice's first three
+rounds. The stage now routes every signal net again, as the slice's round
+does; that has not been run. A scratch session applied the stage's swap
+step alone to the routed top (variant ``eco_swap``, no rule in the
+Makefile), and the flow's final report of that variant read setup +23.2 ps
+with no slew or hold violation.
+
+``signoff run signoff/l2p_top.toml -D variant=eco_swap -D
+views=build/l2p_slice/views_eco1 --only ...`` (every check but drc, power
+and the function checks; verdict lines in ``runs/l2p_top_signoff.txt``)
+passed 15 checks. Macros, electrical and slack failed. The first two failed
+only on pending rows under which nothing failed any more: the slice LEF in
+the top's database equals the views, and no pin misses the slew limit. Slack
+failed on hold:
+
+    fail hold/func/FF: -0.000673 ns (at least 0), g_port[2].u_port.wt_data[6]$_DFF_P_/QN to u_axi_master.g_queue[2].u_wt_queue.g_entry[1].value[6]$_DFF_P_/D; 2 of 20819 endpoints miss, by 0.001314 ns in all
+
+Setup is +23.2 ps in both modes. The IR drop is 0.74% (VDD) and 1.03% (VSS,
+at ``u_ingress.slice_ppa[18]`` near the north edge) against 2%.
+
+==========================  ==========================  ==========================
+Check                       Second pass                 Third pass (eco_swap)
+==========================  ==========================  ==========================
+setup, SS                   +32.9 ps                    +23.2 ps
+hold, FF                    +0.4 ps                     -0.7 ps (2 endpoints)
+slew, SS                    10 pins, worst 372.0 ps     none
+slice LEF                   10 differences              equal
+top shapes inside slices    206                         0
+static IR drop              0.74% VDD, 0.69% VSS        0.74% VDD, 1.03% VSS
+==========================  ==========================  ==========================
+
+7 Own checks
+============
+
+``scripts/check_targets`` on the slice's ECO variant and the top of variant
+``eco_swap`` passed 17 of 17 items, among them 0 top shapes below M7 inside
+the slices. ``scripts/reset_xcheck`` passed 36 of 36 on the RTL, with
+``test_mode`` low and high. The scan shift simulation of the routed slice
+(first ECO variant) passed 4 of 4 chains.
+
+``scripts/flat_timing`` read sign-off's netlists and SPEF of the first ECO
+variant of the slice and of the top of variant ``eco_swap``, the pair that
+the top was built from (``runs/flat_timing.txt``). It passed 55 of 58
+items:
+
+=====  ======  ==========  ==========  ==========  ==========  ==========
+Mode   Corner  nw          ne          sw          se          top
+=====  ======  ==========  ==========  ==========  ==========  ==========
+func   SS      +17.8       +18.6       +18.3       +18.5       +23.2
+func   FF      hold +8.0   hold +8.6   hold +8.5   hold +8.6   hold -0.7
+shift  SS      +6,524      +6,463      +6,286      +6,009      +938
+shift  FF      hold +10.1  hold +10.1  hold +10.1  hold +10.1  hold +5.7
+=====  ======  ==========  ==========  ==========  ==========  ==========
+
+The scan-data paths from the top's ``scan_in`` ports no longer appear in
+func mode. The three failures are the top's hold at FF, the req group that
+the top delivers to ``u_slice_se`` at 607.5 ps against its budget of 575 ps
+(the slice still meets setup there), and the dir_axi outputs of
+``u_slice_ne``, which need 48.5 ps of hold past the slice mean against a
+budget of 40 ps.
+
+8 Slice signed off
+==================
+
+``signoff run signoff/l2p_slice.toml -D variant=eco -j 4 --record`` on the
+ECO variant with the clock edits (commit 90eb6d2, the slice's rows taken out
+of ``signoff/pending``) gave
+
+    SIGNOFF PASS l2p_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ====================  ====================
+Item                        First ECO variant     With the clock edits
+==========================  ====================  ====================
+setup, SS                   +13.0 ps              +13.6 ps
+hold, FF                    +8.0 ps               +6.2 ps
+port skew, SS               71.5 ps (limit 58.8)  40.8 ps
+clock slew, TT              65.9 ps (limit 60)    44.8 ps
+static IR drop              0.67% VDD             0.68% VDD
+cell area                   5,405 um2             5,425 um2
+==========================  ====================  ====================
+
+The drc check ran the deck on 45 of the die's 221 windows, as sign-off
+draws them. The scan shift simulation of this database passed 4 of 4
+chains.
+
+9 Not run, and open
+===================
+
+The top has not been built on the views of the signed-off slice, so the
+top's sign-off above judged it with the views that it was built from, and
+its level check, drc, power and function checks were not run. Its ECO stage
+with every net routed again has not run. The hand-off views (``make
+handoff``) of this pass and a whole ``make signoff`` were not run. Open for
+the top's next build: hold at FF (-0.7 ps), the req budget into
+``u_slice_se`` (607.5 ps against 575) and the dir_axi hold of
+``u_slice_ne`` (48.5 ps against 40) in flat timing, on the views of the
+signed-off slice.

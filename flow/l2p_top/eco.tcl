@@ -125,19 +125,25 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# ---- wires of changed nets ----------------------------------------------------------------
+# ---- wires of every signal net --------------------------------------------------------------
+# Routing only the changed nets stopped the detailed router with DRT-1231 on a
+# pin of an untouched net that it ripped up in a later pass, as in the slice's
+# round, so every signal net is routed again from its global route.
 set after [net_pins $block]
-set changed {}
+set changed 0
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend changed $name
+  incr changed
 }
-puts "eco.tcl: [llength $changed] nets to route again"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco.tcl: $changed nets changed, $unrouted nets to route again"
 
 global_route -end_incremental
 
