@@ -315,8 +315,9 @@ the rebuilt design, a cover is marked open.
      - A routed ECO stage of the top with extracted parasitics, the flow's
        layer RC set from the extracted top, and timing-driven placement at
        the top.
-     - Sign-off ``slack`` and ``electrical`` of the top. Setup closed
-       (+32.9 ps, second pass); slew open (10 pins)
+     - Sign-off ``slack`` and ``electrical`` of the top. Closed on the
+       third pass: setup +23.2 ps, no slew miss after the ECO stage's LVT
+       swaps (the top's hold at FF, -0.7 ps, is open)
    * - C3
      - The slice abstract leaves a band along its edges free of
        obstructions, so 198 top wire shapes on M2 to M4 lie inside the
@@ -327,9 +328,8 @@ the rebuilt design, a cover is marked open.
        the final views of the routed slice from floorplan on, by a make
        dependency.
      - Sign-off ``macros`` of the top and the routing-over-slices target of
-       ``scripts/check_targets``. Open: the top's synthesis carried the
-       placed abstract's LEF into its layout; the abstract now equals the
-       views, and the top is to be laid out again
+       ``scripts/check_targets``. Closed on the third pass: the slice LEF
+       equals the views, 0 top shapes below M7 inside the slices
    * - C4
      - Flat timing in func mode times the scan data paths from the top's
        ``scan_in`` ports to the first scan flop of the south slices (-57.8
@@ -339,16 +339,17 @@ the rebuilt design, a cover is marked open.
        with ``scripts/check_scan_paths`` (each ``scan_in`` reaches only SI
        pins) and a bench assertion that ``scan_en`` stays low in functional
        operation. Hold stays timed.
-     - ``scripts/flat_timing``, func, all four contexts. Open, not yet run
-       on the second pass
+     - ``scripts/flat_timing``, func, all four contexts. Closed on the
+       third pass: setup +17.8 ps or more in every context
    * - C5
      - The dir_axi outputs of a slice need 60.2 ps of hold past the slice's
        mean clock at FF, against their version-2 budget of 40 ps.
      - medium
      - The top adds the missing delay ahead of the spine registers that
        capture ``wt_*``, ``ar_addr`` and ``dir_req_*``.
-     - ``scripts/flat_timing`` at FF, all four contexts. Open, not yet run
-       on the second pass
+     - ``scripts/flat_timing`` at FF, all four contexts. Open: hold is met
+       in every context (+8.0 ps), but the dir_axi outputs of
+       ``u_slice_ne`` still need 48.5 ps past the slice mean, third pass
    * - C6
      - ``test_mode`` drives nothing, and the reset synchronizers' flops are
        off the chains, so in scan test every synchronous reset is held by
@@ -358,8 +359,8 @@ the rebuilt design, a cover is marked open.
        directly (RTL change e19e2da, design plan, section 10).
      - Scan shift simulation of both routed levels, the reset X check with
        ``test_mode`` high, sign-off ``crossings`` and ``structure``.
-       Crossings, structure and the reset X check pass; the scan shift
-       simulation of the routed levels is open
+       Crossings, structure, the reset X check and the scan shift
+       simulation of the routed slice pass; that of the routed top is open
    * - C7
      - The design has 133,847 placed and 164,087 routed cells against the
        requirements' estimate of 117,000, with ``WALK_DEPTH`` at its floor.

@@ -261,6 +261,46 @@ is named in the last column.
      - 0 (router)
      - \-
      - ``2026-12-21-closure.rst``
+   * - l2p_slice
+     - e19e2da
+     - routed ECO round, every net routed again, third pass: sign-off (clocks fail)
+     - +13.0
+     - 0
+     - +8.0
+     - \-
+     - 0 (sign-off pass)
+     - 5,405 (cells)
+     - ``2026-12-21-third-pass.rst``
+   * - l2p_slice
+     - e19e2da
+     - ECO round with the clock edits, third pass: whole sign-off, SIGNOFF PASS
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - 0 (sign-off pass)
+     - 5,425 (cells)
+     - ``2026-12-21-third-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - global route, third pass
+     - +36.7
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``2026-12-21-third-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - routed, three slew drivers swapped to LVT (eco_swap), third pass: sign-off checks
+     - +23.2
+     - 0
+     - -0.7
+     - \-
+     - 0 (router)
+     - 6,883 (cells)
+     - ``2026-12-21-third-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are
