@@ -116,6 +116,10 @@ VSS) rather than along the whole length of every strap, because a strap fed
 over its length would hide the drop in the straps between bumps. A chip that
 places its bumps further apart must analyse the drop again.
 
+Sign-off's static analysis of the third pass gives a worst drop of 0.68%
+(VDD) in the signed-off slice and 1.03% (VSS) in the top, against 1% and 2%
+(record ``runs/2026-12-21-third-pass.rst``).
+
 The per-macro power estimates below set the first grid. The cells' power
 comes from the testbench's sustained workload.
 
@@ -156,7 +160,7 @@ View                     ``l2p_slice``                     ``l2p_top``
 layout (GDS)             ``l2p_slice.gds``                 ``l2p_top.gds``, four slices
                                                            merged
 abstract (LEF)           ``l2p_slice.lef``, M1 to M6       ``l2p_top.lef``
-                         obstructed over the whole outline
+                         obstructed over the outline
 timing models (Liberty)  ``l2p_slice_SS.lib``, ``_TT``,    ``l2p_top_SS.lib``, ``_TT``,
                          ``_FF``                           ``_FF``
 netlist (Verilog)        ``l2p_slice.v``, with scan        ``l2p_top.v``, slices as cells
@@ -244,3 +248,27 @@ figure uses (13,140 cycles of mixed lookups, updates, misses and
 invalidations), 0.362 requests are accepted per cycle. The power figure
 rests on that workload, and its SRAM part on the estimates of section 5,
 since the kit's SRAM views carry no power of their own.
+
+9 Flat timing
+=============
+
+Flat timing reads sign-off's netlists and extracted SPEF of both levels, with
+each slice copy in its placed context, and times them one corner and mode a
+session. The table gives the worst slack in picoseconds from the third pass
+(``runs/flat_timing.txt``). That top was built on the views of the slice's
+first ECO variant of the pass, so these figures are not yet those of the
+signed-off slice, and no release run exists.
+
+=====  ======  ==========  ==========  ==========  ==========  ==========
+Mode   Corner  nw          ne          sw          se          top
+=====  ======  ==========  ==========  ==========  ==========  ==========
+func   SS      +17.8       +18.6       +18.3       +18.5       +23.2
+func   FF      hold +8.0   hold +8.6   hold +8.5   hold +8.6   hold -0.7
+shift  SS      +6,524      +6,463      +6,286      +6,009      +938
+shift  FF      hold +10.1  hold +10.1  hold +10.1  hold +10.1  hold +5.7
+=====  ======  ==========  ==========  ==========  ==========  ==========
+
+Against the version-2 budgets, the top delivers the req group to
+``u_slice_se`` at 607.5 ps (budget 575 ps), and the dir_axi outputs of
+``u_slice_ne`` need 48.5 ps of hold past the slice mean (budget 40 ps). Every
+other group is within its budget in every context.

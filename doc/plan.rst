@@ -600,13 +600,14 @@ M5                  0.120 um at 5.4 um, and    2 to 3 straps, now   3.29 mV     
                     0.312 um at 2.16 um over   6 to 7
                     each tag SRAM
 M4 (SRAM rails)     0.096 um, 14.4 um long     8 rails              4.88 mV     0.51 mV
-M1 and M2 rails     0.018 um at 0.54 um        \-                   3.4 mV at the worst cell
+M1 and M2 rails     0.018 um at 0.54 um        \-                   3.4 mV      \-
 Worst drop, VSS                                                     8.63 mV     3.94 mV
 Worst drop, VDD                                                     8.41 mV     3.00 mV
 Budget                                                              6.3 mV      5.04 mV
 ==================  =========================  ===================  ==========  ==========
 
-The budget of the revised grid keeps 20% margin to the 1% limit. Both
+The rails' 3.4 mV is at the worst cell of the first grid. The budget of the revised grid keeps 20%
+margin to the 1% limit. Both
 columns come from the routed slice of the first pass, its grid rebuilt for
 the second column. The figure that counts is sign-off's ``ir`` check of the
 slice built with the tag grid.

@@ -6,10 +6,9 @@ Slice port skew, top route and sign-off, flat timing
 ==============================================================
 
 The whole sign-off run of the second ECO round (``signoff run signoff/l2p_slice.toml -D
-variant=eco2 --record``, commit 2041ab9, 22 min at 6 cores) passed 25 checks and left two open:
+variant=eco2 --record``, commit 2041ab9, 22 min at 6 cores) passed 25 checks and left two open::
 
-    fail port_skew/func/SS/clk: 0.069739 ns (at most 0.0588), u_lookup.rsp_data[2]$_SDFF_PN0_/CLK
-         at 0.4859, mean 0.4162; 47 of 1417 port registers over
+    fail port_skew/func/SS/clk: 0.069739 ns (at most 0.0588), u_lookup.rsp_data[2]$_SDFF_PN0_/CLK at 0.4859, mean 0.4162; 47 of 1417 port registers over
     fail drop/VSS: 1.3697 % (at most 1), 8.63 mV at u_lookup.g_way[0].u_tag.u_ram (40.525, 86.208)
 
 Diagnosis. The 47 late registers are the response registers ``u_lookup.rsp_data`` and
@@ -203,17 +202,17 @@ input with scalar values, so the top's sign-off does not see it. The path is des
 Port groups, worst port of the worst copy (``delay`` = what the outside takes, from the slice's
 mean clock arrival):
 
-==========  ====  ============================  ==========  ======  ============================  ==========  ======
-Group       Dir   SS worst port                 delay ps    v2 max  FF worst port                 delay ps    v2 min
-==========  ====  ============================  ==========  ======  ============================  ==========  ======
-req_valid   in    u_slice_ne/req_valid          291.4       351     u_slice_nw/req_valid          82.3        6
-req         in    u_slice_se/req_page[22]       533.3       575     u_slice_nw/req_tag[3]         65.3        17
-dir_fill    in    u_slice_se/fill_data[46]      498.1       616     u_slice_nw/dir_rsp_base[0]    48.2        6
-ctl_in      in    u_slice_se/wt_done_error      379.6       460     u_slice_nw/rsp_credit         37.5        -4
-rsp         out   u_slice_ne/rsp_valid          279.4       576     u_slice_sw/rsp_data[31]       -43.1       -48
-dir_axi     out   u_slice_se/dir_req_segment[4] 263.7       554     u_slice_ne/wt_data[2]         -60.2       -40
-ctl_out     out   u_slice_se/evt_wt_error       406.8       532     u_slice_nw/evt_wt_error       -45.6       -51
-==========  ====  ============================  ==========  ======  ============================  ==========  ======
+==========  ====  ==============================  ==========  ======  ==============================  ==========  ======
+Group       Dir   SS worst port                   delay ps    v2 max  FF worst port                   delay ps    v2 min
+==========  ====  ==============================  ==========  ======  ==============================  ==========  ======
+req_valid   in    u_slice_ne/req_valid            291.4       351     u_slice_nw/req_valid            82.3        6
+req         in    u_slice_se/req_page[22]         533.3       575     u_slice_nw/req_tag[3]           65.3        17
+dir_fill    in    u_slice_se/fill_data[46]        498.1       616     u_slice_nw/dir_rsp_base[0]      48.2        6
+ctl_in      in    u_slice_se/wt_done_error        379.6       460     u_slice_nw/rsp_credit           37.5        -4
+rsp         out   u_slice_ne/rsp_valid            279.4       576     u_slice_sw/rsp_data[31]         -43.1       -48
+dir_axi     out   u_slice_se/dir_req_segment[4]   263.7       554     u_slice_ne/wt_data[2]           -60.2       -40
+ctl_out     out   u_slice_se/evt_wt_error         406.8       532     u_slice_nw/evt_wt_error         -45.6       -51
+==========  ====  ==============================  ==========  ======  ==============================  ==========  ======
 
 Under version 1 the check failed five groups (request payload, fill data and events over 400 ps;
 the three output groups under 0 ps at FF). The slice's own figures under version 1 came from a
@@ -232,7 +231,7 @@ Each bad input of the script failed as it must (``make flat-cases``): see sectio
 ======================================
 
 ``make flat-cases`` runs the script on each case of ``tests/cases/flat_*.sh``, each at SS in func on
-the routed levels of this record. Each failed as it must:
+the routed levels of this record. Each failed as it must::
 
     tests/cases/flat_fast_sw.sh fails as it must: FAIL SS func sw hold            (14 passed, 4 failed)
     tests/cases/flat_wrong_spef.sh fails as it must: loaded nets without full parasitics
