@@ -359,8 +359,8 @@ the rebuilt design, a cover is marked open.
        directly (RTL change e19e2da, design plan, section 10).
      - Scan shift simulation of both routed levels, the reset X check with
        ``test_mode`` high, sign-off ``crossings`` and ``structure``.
-       Crossings, structure, the reset X check and the scan shift
-       simulation of the routed slice pass; that of the routed top is open
+       Closed on the third pass: crossings, structure, the reset X check
+       and the scan shift simulation of both routed levels pass
    * - C7
      - The design has 133,847 placed and 164,087 routed cells against the
        requirements' estimate of 117,000, with ``WALK_DEPTH`` at its floor.

@@ -210,7 +210,8 @@ static IR drop              0.74% VDD, 0.69% VSS        0.74% VDD, 1.03% VSS
 ``eco_swap`` passed 17 of 17 items, among them 0 top shapes below M7 inside
 the slices. ``scripts/reset_xcheck`` passed 36 of 36 on the RTL, with
 ``test_mode`` low and high. The scan shift simulation of the routed slice
-(first ECO variant) passed 4 of 4 chains.
+(first ECO variant) passed 4 of 4 chains, and that of the top of variant
+``eco_swap`` with the four copies of that slice passed 22 of 22 chains.
 
 ``scripts/flat_timing`` read sign-off's netlists and SPEF of the first ECO
 variant of the slice and of the top of variant ``eco_swap``, the pair that

@@ -132,7 +132,7 @@ pass; timing-driven placement; the correlation record `runs/2026-12-21-correlati
 slice LEF in the top's database and the band inside the north slices' edges (C3, sign-off
 `macros` of the top and `scripts/check_targets`, third pass), the scan-data paths in func-mode
 flat timing (C4), the `test_mode` bypass of the reset synchronizers (C6, crossings, structure, the
-reset X check and the scan shift simulation of the routed slice), the cell count against the
+reset X check and the scan shift simulation of both routed levels), the cell count against the
 corrected plan (C7), the top's clock script on the timer's own queries (C8), the bound checkers of
 review items R2 and R5 (D1), every surviving mutant answered but one (D2), both resets alone in
 mid-traffic (D3), and the slice's whole sign-off (SIGNOFF PASS, third pass).
@@ -143,8 +143,8 @@ Open, in the order they will be worked:
   (`make eco-top`, which now routes every net again), to close its hold at FF (-0.7 ps) and the
   two budget misses of flat timing (req into `u_slice_se` 607.5 ps against 575, dir_axi hold of
   `u_slice_ne` 48.5 ps against 40, C5);
-- the top's whole sign-off run with drc, its level check against the slice's run, the scan shift
-  simulation of the routed top, and one `make signoff` from a clean checkout;
+- the top's whole sign-off run with drc, its level check against the slice's run, and one
+  `make signoff` from a clean checkout;
 - the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
   on DRT-1231, so it routes every net again (C9, not met);
 - the hand-off views of this pass (`make handoff`) and release 1.0.
