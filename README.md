@@ -18,7 +18,8 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 the reset synchronizers (commit e19e2da, design plan, section 10).
 
 `signoff run` on the slice's routed ECO variant gave **SIGNOFF PASS l2p_slice** (28 checks,
-flow of commit 90eb6d2). Its ECO round delays the input places' clock gates and gives the second
+flow of commit 90eb6d2), on a database built stage by stage in this pass rather than by one
+`make signoff` from a clean checkout. Its ECO round delays the input places' clock gates and gives the second
 tag SRAM on a clock leaf its own buffer, adds hold buffers, and routes every signal net again.
 
 The top was laid out again from synthesis on the views of the slice's first ECO variant of this
