@@ -258,8 +258,31 @@ The drc check ran the deck on 45 of the die's 221 windows, as sign-off
 draws them. The scan shift simulation of this database passed 4 of 4
 chains.
 
-9 Not run, and open
-===================
+9 Top on the signed-off slice's views, to global route
+======================================================
+
+``make grt-top THREADS=8`` at the end of the session (commit 1014e78) laid
+the top out again from floorplan on the views of the signed-off slice,
+beside a CI trial:
+
+==============  ========  ===================================================
+Stage           Time      Result
+==============  ========  ===================================================
+floorplan       45 s
+placement       488 s     timing-driven
+clock tree      178 s     4,023 hold buffers; dir_axi outputs need 27.9 ps
+                          past the slice mean after repair (budget 40)
+global route    684 s     0 overflow; setup +39.2 ps; 203 slew misses at the
+                          30% margin repaired; 212 hold buffers
+==============  ========  ===================================================
+
+The later input capture of the slice's input places raises the hold that
+the slices ask at their request pins, which shows as 4,023 hold buffers at
+the tree against 2,430 on the first ECO variant's views. Detailed routing
+of this database was not started.
+
+10 Not run, and open
+====================
 
 The top has not been built on the views of the signed-off slice, so the
 top's sign-off above judged it with the views that it was built from, and

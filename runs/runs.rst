@@ -301,6 +301,16 @@ is named in the last column.
      - 0 (router)
      - 6,883 (cells)
      - ``2026-12-21-third-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - global route on the signed-off slice's views, third pass
+     - +39.2
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``2026-12-21-third-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -140,7 +140,8 @@ mid-traffic (D3), and the slice's whole sign-off (SIGNOFF PASS, third pass).
 
 Open, in the order they will be worked:
 
-- the top built again from floorplan on the views of the signed-off slice, with its ECO stage
+- the top built again from floorplan on the views of the signed-off slice (global route done:
+  +39.2 ps, 0 overflow, record section 9), routed, and finished with its ECO stage
   (`make eco-top`, which now routes every net again), to close its hold at FF (-0.7 ps) and the
   two budget misses of flat timing (req into `u_slice_se` 607.5 ps against 575, dir_axi hold of
   `u_slice_ne` 48.5 ps against 40, C5);
