@@ -261,7 +261,7 @@ chains.
 9 Top on the signed-off slice's views, to global route
 ======================================================
 
-``make grt-top THREADS=8`` at the end of the session (commit 1014e78) laid
+``make grt-top THREADS=8`` after the runs above (commit 1014e78) laid
 the top out again from floorplan on the views of the signed-off slice,
 beside a CI trial:
 
