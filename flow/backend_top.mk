@@ -96,21 +96,32 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 
 # ---- ECO on the routed top ---------------------------------------------------------------
 # Detailed routing moves slew and setup past what global-route parasitics
-# showed, so eco.tcl repairs slew, setup and hold on the extracted database.
+# showed, so eco.tcl repairs slew, setup and hold on the extracted database,
+# and meets the slices' port budgets where they ask more than the slice's
+# model, from the slice's mean clock insertion and input wires that
+# slice_mean.tcl reads off its views at SS and FF.
 # Slew drivers take LVT first, which needs no routing. When anything is left
 # it is repaired, and every signal net is routed again: eco.tcl routes
 # globally, eco_route.tcl in detail in a session of its own. Together they write the fill database of their own
 # variant, which the flow then finishes as usual and the views read.
 $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl \
-                            $(TOP_FLOW_TCL)/slice_hold.tcl flow/lib/extract.tcl
-	@mkdir -p $(TOP_ECO_DIR)
+                            $(TOP_FLOW_TCL)/slice_budget.tcl $(TOP_FLOW_TCL)/slice_mean.tcl flow/lib/extract.tcl \
+                            $(SLICE_VIEWS)/l2p_slice.lef constraints/l2p_slice.budgets.tcl
+	@mkdir -p $(TOP_ECO_DIR) $(TOP_LOG)
 	rm -f $(TOP_ECO_DIR)/eco_global.odb $(TOP_ECO_DIR)/6_1_fill.odb
+	for corner in SS FF; do \
+	  case $$corner in SS) libs="$(call kit_libs,SS)";; FF) libs="$(call kit_libs,FF)";; esac; \
+	  CORNER=$$corner LIBS="$$libs" VIEWS=$(SLICE_VIEWS) SDC=constraints/l2p_slice.func.sdc \
+	    BUDGETS=constraints/l2p_slice.budgets.tcl OUT=$(TOP_ECO_DIR)/slice_mean_$$corner.tcl \
+	    sta -no_splash -exit $(TOP_FLOW_TCL)/slice_mean.tcl > $(TOP_LOG)/slice_mean_$$corner.log 2>&1 || exit 1; \
+	done
 	cp -p $(addprefix $(TOP_ROUTE_DIR)/,$(TOP_SEED_FILES) 5_route.sdc) $(TOP_ECO_DIR)/
 	cp -p $(TOP_ROUTE_DIR)/5_route.sdc $(TOP_ECO_DIR)/6_1_fill.sdc
 	ODB=$(TOP_ROUTE_DIR)/6_final.odb SPEF=$(TOP_ECO_DIR)/eco_before.spef \
 	  $(openroad_run) -log $(TOP_LOG)/eco_extract.log flow/lib/extract.tcl > /dev/null
 	$(call top_timed,eco,L2P_FLOW=1 L2P_SDC=constraints/l2p_top.func.sdc DONT_USE='$(DONT_USE)' \
 	  SPEF=$(TOP_ECO_DIR)/eco_before.spef ODB=$(TOP_ROUTE_DIR)/6_final.odb OUT=$(TOP_ECO_DIR) \
+	  SLICE_MEANS="$(TOP_ECO_DIR)/slice_mean_SS.tcl $(TOP_ECO_DIR)/slice_mean_FF.tcl" \
 	  SLOW_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib" \
 	  FAST_LIBS="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib" \
 	  $(openroad_run) -log $(TOP_LOG)/eco.log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)

@@ -1,7 +1,8 @@
 # ============================================================================
 # eco.tcl : timing and slew ECO on the routed top
 # ============================================================================
-# Environment: ODB, SPEF, OUT, SLOW_LIBS, FAST_LIBS, L2P_SDC, DONT_USE.
+# Environment: ODB, SPEF, OUT, SLOW_LIBS, FAST_LIBS, L2P_SDC, DONT_USE,
+# SLICE_MEANS (slice_budget.tcl).
 # Writes OUT/eco_global.odb and OUT/eco.guide for eco_route.tcl, or, with
 # nothing to repair or threshold swaps alone, OUT/6_1_fill.odb.
 
@@ -27,6 +28,15 @@ read_sdc $::env(L2P_SDC)
 set_propagated_clock [all_clocks]
 # Scan ports' setup paths belong to shift mode (see clock.tcl).
 set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+
+# ---- the slices' port budgets -------------------------------------------------------
+# Slice pins whose budget asks more than the slice's model take the budget
+# while the round decides and repairs (slice_budget.tcl); 10 ps is the SDC's
+# hold uncertainty, 5 ps the margin kept below each budget.
+source $::env(PROJECT)/flow/l2p_top/slice_budget.tcl
+report_budgets "routed"
+set budget_inputs  [apply_input_budgets 5 15]
+set budget_outputs [apply_output_budgets 10 5]
 
 # ---- what is left ----------------------------------------------------------------
 proc report_left {label} {
@@ -95,16 +105,15 @@ source $::env(PROJECT)/flow/l2p_top/route.tcl
 remove_fillers
 global_route -start_incremental
 
-# Slew first, with the margin of the flow's own repair, then setup and hold.
-# The flow's hold repair runs against the slices' output budget
-# (slice_hold.tcl); the kit's delay cells are freed for it, as in clock.tcl.
+# Slew first, with the margin of the flow's own repair, then setup and hold,
+# with the slices' budgets still applied; the kit's delay cells are freed for
+# hold, as in clock.tcl.
 repair_design -slew_margin 15 -cap_margin 15
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
-source $::env(PROJECT)/flow/l2p_top/slice_hold.tcl
-set tree  [slice_tree_middle [lsearch -inline $::env(FAST_LIBS) *l2p_slice*]]
-set extra [apply_slice_hold $tree 10 5]
 repair_timing -setup_margin 5 -hold_margin 5 -verbose
-release_slice_hold $extra $tree
+release_input_budgets $budget_inputs
+release_output_budgets $budget_outputs
+report_budgets "repaired"
 
 # ---- legalise new and resized cells only -------------------------------------------------
 # Cells that kept their master and place are locked, so legalisation moves
@@ -153,5 +162,6 @@ global_route -end_incremental
 # the router's own data.
 estimate_parasitics -global_routing
 report_left "repaired, global-route parasitics"
+report_budgets "repaired, global-route parasitics"
 write_guides $::env(OUT)/eco.guide
 write_db $::env(OUT)/eco_global.odb
