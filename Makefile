@@ -365,11 +365,14 @@ TOP_ROUTED    = $(TOP_FINAL_DIR)
 SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-cases check-targets targets-cases \
                  check-scan-paths scan-shift-routed reset-xcheck
 
+# SIGNOFF_FLAGS passes more options to both runs, such as --record.
+SIGNOFF_FLAGS ?=
+
 signoff-slice: views-slice
-	signoff run signoff/l2p_slice.toml -j $(THREADS) -D variant=$(notdir $(FINAL_DIR))
+	signoff run signoff/l2p_slice.toml -j $(THREADS) -D variant=$(notdir $(FINAL_DIR)) $(SIGNOFF_FLAGS)
 
 signoff-top: views-top
-	signoff run signoff/l2p_top.toml -j $(THREADS) -D variant=$(notdir $(TOP_FINAL_DIR))
+	signoff run signoff/l2p_top.toml -j $(THREADS) -D variant=$(notdir $(TOP_FINAL_DIR)) $(SIGNOFF_FLAGS)
 
 scan-shift-routed: $(FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $(FINAL_DIR)/6_final.odb --chains $(FINAL_DIR)/scan_parity.txt \

@@ -743,6 +743,32 @@ timing and once on each side in the budgets, which is why the two sides cannot
 both take those ports. The top's next round adds the missing 20 ps of hold
 delay ahead of its spine registers.
 
+7.3 The top against version 2
+------------------------------
+
+The top is timed by the slice's timing model, which holds what the slice
+itself needs at its pins, not its budgets, so the top's own timing can pass
+while a budget is missed. Two steps of the top's flow close the difference:
+
+- The tree stage (``flow/l2p_top/slice_hold.tcl``) gives the spine registers
+  that capture ``dir_req_*``, ``ar_*`` and ``wt_*`` extra hold uncertainty
+  while hold is repaired. It takes the slice's mean clock arrival as the
+  middle of the model's earliest and latest clock tree paths, which lies
+  about 20 ps above the mean at FF (third pass), so it falls short.
+- The routed ECO stage (``flow/l2p_top/slice_budget.tcl``) applies every
+  group's budget where it asks more than the model. The slice's mean clock
+  insertion at SS and FF, as a function of the transition at its clock pin,
+  and the wire inside the slice behind each input pin are timed from the
+  slice's views (``flow/l2p_top/slice_mean.tcl``). An input within 15 ps of
+  its budget gets a ``set_max_delay`` to the pin, calibrated so that its
+  required time is the budget less 5 ps; an output whose figure misses its
+  minimum puts the shortfall plus 5 ps as extra hold uncertainty on the
+  capturing registers. Repair runs with both, which are then taken off, so
+  that no later step or report sees them. The figures agree with flat
+  timing to within 3 ps for every group but the request payload, where the
+  model's lumped pin load makes them 28 ps pessimistic (third pass: 635.9
+  against 607.5 ps at ``u_slice_se/req_tag[1]``).
+
 8 Cell counts
 =============
 
