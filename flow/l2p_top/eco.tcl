@@ -29,6 +29,14 @@ set_propagated_clock [all_clocks]
 # Scan ports' setup paths belong to shift mode (see clock.tcl).
 set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
 
+# The slice's timing model gives its pins no transition limit, while the cells
+# behind them hold the kit's 320 ps. Flat timing of the fourth pass's first
+# round read 786 ps at u_slice_sw/fill_data[99] (380 slice pins over 320 ps,
+# all on long nets from the spine to the south slices), which slowed the
+# slice's input hold buffer by some 200 ps and failed setup by 29.3 ps. Every
+# pin without a Liberty limit is held to 320 ps here, as every cell pin is.
+set_max_transition 320 [current_design]
+
 # ---- the slices' port budgets -------------------------------------------------------
 # Slice pins whose budget asks more than the slice's model take the budget
 # while the round decides and repairs (slice_budget.tcl); 10 ps is the SDC's

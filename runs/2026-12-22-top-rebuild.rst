@@ -1,0 +1,145 @@
+======================================================
+Fourth pass: the top on the signed-off slice's views
+======================================================
+
+This pass lays the top out on the views of the signed-off slice (ECO variant
+with the clock edits, record ``runs/2026-12-21-third-pass.rst``, sections 5
+and 7) and finishes it with its routed ECO stage, which now also meets the
+slices' port budgets. The RTL is that of commit e19e2da. The slice is not
+rebuilt. Figures are at SS with 5% OCV and 35 ps setup uncertainty unless a
+line says otherwise. Thread counts are given with each run, since the
+detailed router repeats exactly only at a fixed count.
+
+1 Floorplan to detailed route
+=============================
+
+Floorplan to global route ran at the end of the third pass (``make grt-top
+THREADS=8``, record of that pass, section 9): 4,023 hold buffers at the tree,
+global route with no overflow and +39.2 ps. This pass routed it in detail
+with ``make final-top THREADS=11`` (flow of commit f4b54ee):
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+detailed route      12,473, 1,466, 745, 12, 1, 1, 0 violations; 72 min 29 s
+                    at 11 threads (10 h 48 min of CPU), 21.8 GB peak;
+                    420,340 um of wire, 418,807 vias
+fill and report     245 s; the flow's final report reads +38.2 ps of setup
+==================  ==========================================================
+
+2 The slices' port budgets in the ECO stage
+===========================================
+
+Flat timing of the third pass left two budget misses at the top: the
+request payload into ``u_slice_se`` arrived 607.5 ps after the slice's mean
+clock against 575, and the dir_axi outputs of ``u_slice_ne`` needed 48.5 ps
+of hold past the mean against 40. The top is timed by the slice's model,
+which holds the slice's own needs, so its own timing passed there. The tree
+stage's hold step takes the mean as the middle of the model's clock tree
+paths; timing the slice's views shows the FF mean 20.6 ps below that middle
+(203.0 against 223.6 ps from the clock pin), which is why it fell short.
+
+The ECO stage now applies every budget that asks more than the model
+(commit 8aafb82; design plan, section 7.3). ``flow/l2p_top/slice_mean.tcl``
+times the slice's views for its mean insertion at six clock transitions and
+the wire inside it behind each input; ``flow/l2p_top/slice_budget.tcl``
+turns each input within 15 ps of its budget into a calibrated
+``set_max_delay`` to the pin, and each output short of its minimum into extra
+hold uncertainty on the capturing registers, for the repair only.
+
+Its figures were checked against flat timing on the third pass's top
+(variant ``eco_swap``, sign-off's SPEF, with the first ECO variant's slice
+views that it was built on), in a scratch session that stopped before any
+edit:
+
+==============  ==============  ==============  ===========
+Group           ECO stage       Flat timing     Budget
+==============  ==============  ==============  ===========
+``req_valid``   345.8 ps        348.3 ps        351
+request         635.9 ps        607.5 ps        575
+``dir_fill``    589.9 ps        591.7 ps        616
+``ctl_in``      377.1 ps        378.8 ps        460
+``rsp``         -45.4 ps        -46.2 ps        -48
+``dir_axi``     -48.1 ps        -48.5 ps        -40
+``ctl_out``     -9.2 ps         -9.8 ps         -51
+==============  ==============  ==============  ===========
+
+The request figure is 28 ps on the safe side: the model lumps the slice's
+wire at the pin as a load, which slows the top's last buffer (1292.2 ps at
+the pin here, 1286.6 ps at the cell inside in flat timing, before the 23.5
+ps of inside wire that the figure adds). The first figure without the inside
+wire read ``req_valid`` 24 ps optimistic, so the wire stays in.
+
+3 First ECO round
+=================
+
+``make eco-top THREADS=11`` (flow of commit 8aafb82) on the routed top of
+section 1:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+routed, extracted   3 slew pins over 320 ps; budgets: request 676.5 ps into
+                    ``u_slice_se`` (575), ``rsp`` -66.6 ps and dir_axi -61.3
+                    ps at ``u_slice_ne`` (-48, -40), the other four groups
+                    within
+budgets applied     6 inputs under a path delay, 175 capturing registers
+                    with up to 124.0 ps of extra hold uncertainty; with
+                    them, setup -106.5 ps and hold -103.2 ps
+swap and repair     3 slew drivers to LVT; 26 slew nets repaired; 12 cells
+                    resized for setup (10 of them to LVT), +14.9 ps against
+                    the budgets; hold repaired to +2.4 ps with the extra
+                    uncertainty (the worst endpoints were the SI pins of the
+                    capturing port registers, which the uncertainty covers
+                    too, so their scan paths took hold buffers as well)
+after repair        request 555.1 ps, ``rsp`` -41.9 ps, dir_axi -35.0 ps;
+                    every group within its budget
+route               792 nets changed; all 43,580 signal nets routed again:
+                    12,466, 1,318, 750, 37, 4, 4, 0 violations; 76 min 41 s
+                    at 11 threads, 21.9 GB peak
+finish              227 s; the flow's final report reads +43.0 ps of setup
+==================  ==========================================================
+
+The routed round was timed with the flow's extraction (both corners,
+sign-off's func constraints): setup +40.0 ps, hold +2.1 ps at FF
+(``u_axi_master.g_queue[3].u_wt_queue.g_entry[1].value[75]`` SI), no slew
+pin over. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then signed the
+slice off again (section 5) and began the top's run, whose slack check
+found both hold rows of ``signoff/pending`` with nothing under them; the
+run was stopped there for the finding below.
+
+4 Transition at the south slices' inputs
+========================================
+
+Flat timing of the first round (the slice's views and the top's netlist of
+the round, both with the flow's extraction) met every port budget and hold
+in every context, but missed setup in the south slices:
+
+    FAIL SS func sw setup slack -29.3 ps, u_axi_master.fill_data[99]$_DFF_P_/QN to u_slice_sw/fill_data_q[99]$_DFF_P_/D
+    FAIL SS func se setup slack -28.3 ps, u_axi_master.fill_data[99]$_DFF_P_/QN to u_slice_se/fill_data_q[99]$_DFF_P_/D
+
+The path's last top buffer (``place6383``, BUFx4, near the north edge)
+drives 53.2 fF to both south slices, and the transition at their pins is
+786 ps; the slice's input hold buffer behind the pin then takes 340 ps. The
+top's own timing shows the same 786 ps at the pin, but the slice's timing
+model gives its pins no transition limit, so neither the flow's repair nor
+sign-off's ``electrical`` check holds them to one. 380 slice pins were over
+320 ps, all but 12 of them at the south slices; the routed top before the
+ECO round had the same (688 slice pins over 200 ps, against 684 after it). The second ECO
+round holds every pin without a Liberty limit to 320 ps
+(``set_max_transition`` on the design, in ``flow/l2p_top/eco.tcl``); the tree
+and route stages do not yet, so a clean build leaves this to the round.
+
+5 Slice sign-off in one make signoff
+====================================
+
+The first step of ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (on this
+build folder, not a clean checkout) ran the slice's whole sign-off on its
+ECO variant: **SIGNOFF PASS l2p_slice**, 28 checks, 880 s; verdict lines in
+``runs/l2p_slice_signoff.txt``. The figures equal the third pass's.
+
+6 Second ECO round
+==================
+
+``make eco-top THREADS=11`` again, with the transition limit, from the same
+routed top of section 1.

@@ -8,32 +8,31 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the third pass: the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the fourth pass (first ECO round): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
-**The slice is signed off; the top is not.** The design is in its third pass through layout
-(record `runs/2026-12-21-third-pass.rst`), which answers the findings on the first routed pass
-(design review, section 4). The RTL is the frozen RTL with one change, the `test_mode` bypass of
-the reset synchronizers (commit e19e2da, design plan, section 10).
+**The slice is signed off; the top is not yet.** The design is in its fourth pass through layout
+(record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
+slice. The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
+(commit e19e2da, design plan, section 10).
 
-`signoff run` on the slice's routed ECO variant gave **SIGNOFF PASS l2p_slice** (28 checks,
-flow of commit 90eb6d2), on a database built stage by stage in this pass rather than by one
-`make signoff` from a clean checkout. Its ECO round delays the input places' clock gates and gives the second
-tag SRAM on a clock leaf its own buffer, adds hold buffers, and routes every signal net again.
+The slice's whole sign-off ran again as the first step of `make signoff THREADS=8` (on the build
+folder of the third pass, not a clean checkout): **SIGNOFF PASS l2p_slice**, 28 checks
+(`runs/l2p_slice_signoff.txt`). Its database is the routed ECO variant of the third pass, built
+stage by stage.
 
-The top was laid out again from synthesis on the views of the slice's first ECO variant of this
-pass, which lacks those two clock edits. Its slice LEF now equals the views, no top shape below M7
-lies inside a slice, and three LVT swaps removed its slew misses. Sign-off's checks of that top
-(`--only`, all but drc, power and the function checks) pass setup (+23.2 ps), the IR drop, the
-clocks and port budgets. Hold misses by 0.7 ps at FF on two endpoints. The top has to be built
-again on the signed-off slice's views, with its ECO stage, which now routes every net again.
+The top was routed on the signed-off slice's views and finished with its ECO stage, which now also
+meets the slices' port budgets (design plan, section 7.3). That first round met every budget in
+flat timing, but flat timing then showed setup misses of 29 ps in the south slices, caused by 786 ps
+transitions at their input pins, which the slice's timing model leaves without a limit. The second
+ECO round, which holds those pins to 320 ps, is running; the top's whole sign-off follows it.
 Figures name their record in the table; `signoff/pending` lists every miss.
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst` (flow of commit 8aafb82). "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -47,7 +46,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | third |
 | hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | third |
 | core clock, top | 1176 ps at SS | setup +23.2 ps in both modes | met | third |
-| hold, top | 0 ps, every corner and mode | -0.7 ps at FF on 2 of 20,819 endpoints | missed (pending) | third |
+| hold, top | 0 ps, every corner and mode | fourth pass, first ECO round: +2.1 ps at FF (flow extraction); sign-off's slack check of that round found nothing failing under the old -0.7 ps rows | met, not yet signed off | fourth |
 | port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top passes (clocks 16 of 16) | met | third |
 | clock slew, slice | 60 ps at TT | 44.8 ps | met | third |
 | data slew, top | 320 ps | no pin over | met | third |
@@ -68,7 +67,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | third |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | met | signoff |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | setup and hold met in all four contexts (SS func +17.8 ps, FF hold +8.0 ps); top hold -0.7 ps; req budget into se 607.5 ps against 575; dir_axi hold of ne 48.5 ps against 40 | missed (pending) | third |
+| flat timing, four contexts | no negative slack after one rebudget | fourth pass, first ECO round (flow extraction): every port budget met, hold met everywhere; setup -29.3 ps in sw and -28.3 ps in se from 786 ps transitions at the south slices' inputs | missed (pending; second ECO round running) | fourth |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
