@@ -346,10 +346,15 @@ the rebuilt design, a cover is marked open.
        mean clock at FF, against their version-2 budget of 40 ps.
      - medium
      - The top adds the missing delay ahead of the spine registers that
-       capture ``wt_*``, ``ar_addr`` and ``dir_req_*``.
-     - ``scripts/flat_timing`` at FF, all four contexts. Open: hold is met
-       in every context (+8.0 ps), but the dir_axi outputs of
-       ``u_slice_ne`` still need 48.5 ps past the slice mean, third pass
+       capture ``wt_*``, ``ar_addr`` and ``dir_req_*``. The tree stage
+       took the slice's mean clock as the middle of its model's clock tree
+       paths, 20.6 ps late at FF; the top's ECO stage now times the mean
+       from the slice's views and applies every port budget that asks more
+       than the slice's model while it repairs (design plan, section 7.3).
+     - ``scripts/flat_timing`` at FF, all four contexts. Third pass: hold
+       met in every context (+8.0 ps), dir_axi of ``u_slice_ne`` 48.5 ps
+       against 40. Fourth pass, first ECO round (flow extraction): every
+       port group within its budget (dir_axi -34.6 ps against -40)
    * - C6
      - ``test_mode`` drives nothing, and the reset synchronizers' flops are
        off the chains, so in scan test every synchronous reset is held by
@@ -388,3 +393,30 @@ the rebuilt design, a cover is marked open.
        DRT-1231 on a scan pin of an untouched net. The round now routes
        every signal net again from its guides (51 minutes of detailed
        routing at 10 threads) and closes hold
+
+5 Findings on the fourth pass
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - The slice's timing model gives its pins no transition limit, so
+       neither the top's repair nor sign-off's ``electrical`` check holds
+       the top's nets into the slices to 320 ps. In the fourth pass 380
+       slice input pins, nearly all at the south slices, saw up to 786 ps,
+       and flat timing missed setup by 29.3 ps in ``u_slice_sw`` behind the
+       slowed input hold buffer of ``fill_data[99]``.
+     - high
+     - The top's ECO round holds every pin without a Liberty limit to
+       320 ps (``set_max_transition`` on the design). The tree and route
+       stages do not yet, so a clean build depends on the round.
+     - ``scripts/flat_timing``, SS func, sw and se. Open until the second
+       ECO round of the fourth pass is timed flat
+
