@@ -7,7 +7,8 @@
 TOP_RESULTS   := $(BUILD)/l2p_top/results/asap7/l2p_top
 TOP_ROUTE_DIR := $(TOP_RESULTS)/route
 TOP_ECO_DIR   := $(TOP_RESULTS)/eco
-TOP_FINAL_DIR := $(TOP_ECO_DIR)
+TOP_ECO2_DIR  := $(TOP_RESULTS)/eco2
+TOP_FINAL_DIR := $(TOP_ECO2_DIR)
 TOP_VIEWS     := $(BUILD)/l2p_top/views
 TOP_LOG       := $(BUILD)/backend_top
 TOP_FLOW_TCL  := $(PROJECT)/flow/l2p_top
@@ -104,33 +105,48 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 # it is repaired, and every signal net is routed again: eco.tcl routes
 # globally, eco_route.tcl in detail in a session of its own. Together they write the fill database of their own
 # variant, which the flow then finishes as usual and the views read.
-$(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl \
-                            $(TOP_FLOW_TCL)/slice_budget.tcl $(TOP_FLOW_TCL)/slice_mean.tcl flow/lib/extract.tcl \
-                            $(SLICE_VIEWS)/l2p_slice.lef constraints/l2p_slice.budgets.tcl
-	@mkdir -p $(TOP_ECO_DIR) $(TOP_LOG)
-	rm -f $(TOP_ECO_DIR)/eco_global.odb $(TOP_ECO_DIR)/6_1_fill.odb
+# $(1) the routed input folder, $(2) the round's folder, $(3) its variant
+define top_eco_round
+	@mkdir -p $(2) $(TOP_LOG)
+	rm -f $(2)/eco_global.odb $(2)/6_1_fill.odb
 	for corner in SS FF; do \
 	  case $$corner in SS) libs="$(call kit_libs,SS)";; FF) libs="$(call kit_libs,FF)";; esac; \
 	  CORNER=$$corner LIBS="$$libs" VIEWS=$(SLICE_VIEWS) SDC=constraints/l2p_slice.func.sdc \
-	    BUDGETS=constraints/l2p_slice.budgets.tcl OUT=$(TOP_ECO_DIR)/slice_mean_$$corner.tcl \
-	    sta -no_splash -exit $(TOP_FLOW_TCL)/slice_mean.tcl > $(TOP_LOG)/slice_mean_$$corner.log 2>&1 || exit 1; \
+	    BUDGETS=constraints/l2p_slice.budgets.tcl OUT=$(2)/slice_mean_$$corner.tcl \
+	    sta -no_splash -exit $(TOP_FLOW_TCL)/slice_mean.tcl > $(TOP_LOG)/$(3)_slice_mean_$$corner.log 2>&1 || exit 1; \
 	done
-	cp -p $(addprefix $(TOP_ROUTE_DIR)/,$(TOP_SEED_FILES) 5_route.sdc) $(TOP_ECO_DIR)/
-	cp -p $(TOP_ROUTE_DIR)/5_route.sdc $(TOP_ECO_DIR)/6_1_fill.sdc
-	ODB=$(TOP_ROUTE_DIR)/6_final.odb SPEF=$(TOP_ECO_DIR)/eco_before.spef \
-	  $(openroad_run) -log $(TOP_LOG)/eco_extract.log flow/lib/extract.tcl > /dev/null
-	$(call top_timed,eco,L2P_FLOW=1 L2P_SDC=constraints/l2p_top.func.sdc DONT_USE='$(DONT_USE)' \
-	  SPEF=$(TOP_ECO_DIR)/eco_before.spef ODB=$(TOP_ROUTE_DIR)/6_final.odb OUT=$(TOP_ECO_DIR) \
-	  SLICE_MEANS="$(TOP_ECO_DIR)/slice_mean_SS.tcl $(TOP_ECO_DIR)/slice_mean_FF.tcl" \
+	cp -p $(addprefix $(1)/,$(TOP_SEED_FILES) 5_route.sdc) $(2)/
+	cp -p $(1)/5_route.sdc $(2)/6_1_fill.sdc
+	ODB=$(1)/6_final.odb SPEF=$(2)/eco_before.spef \
+	  $(openroad_run) -log $(TOP_LOG)/$(3)_extract.log flow/lib/extract.tcl > /dev/null
+	$(call top_timed,$(3),L2P_FLOW=1 L2P_SDC=constraints/l2p_top.func.sdc DONT_USE='$(DONT_USE)' \
+	  SPEF=$(2)/eco_before.spef ODB=$(1)/6_final.odb OUT=$(2) \
+	  SLICE_MEANS="$(2)/slice_mean_SS.tcl $(2)/slice_mean_FF.tcl" \
 	  SLOW_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib" \
 	  FAST_LIBS="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib" \
-	  $(openroad_run) -log $(TOP_LOG)/eco.log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
-	$(call top_timed,eco_route,OUT=$(TOP_ECO_DIR) \
-	  $(openroad_run) -log $(TOP_LOG)/eco_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null)
-	@test -f $(TOP_ECO_DIR)/6_1_fill.odb || { echo "the top ECO wrote no fill database"; exit 1; }
-	$(call top_timed,eco_final,$(call top_backend_orfs,eco,do-6_final.sdc do-6_report do-gds))
-	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(TOP_ECO_DIR)/6_final.def $(TOP_LOG)/l2p_top_eco.png \
+	  $(openroad_run) -log $(TOP_LOG)/$(3).log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
+	$(call top_timed,$(3)_route,OUT=$(2) \
+	  $(openroad_run) -log $(TOP_LOG)/$(3)_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null)
+	@test -f $(2)/6_1_fill.odb || { echo "the top ECO wrote no fill database"; exit 1; }
+	$(call top_timed,$(3)_final,$(call top_backend_orfs,$(3),do-6_final.sdc do-6_report do-gds))
+	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(2)/6_final.def $(TOP_LOG)/l2p_top_$(3).png \
 	  $(KIT_LEFS) $(SLICE_VIEWS)/l2p_slice.lef
+endef
+
+TOP_ECO_INPUTS = $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl $(TOP_FLOW_TCL)/slice_budget.tcl \
+                 $(TOP_FLOW_TCL)/slice_mean.tcl flow/lib/extract.tcl $(SLICE_VIEWS)/l2p_slice.lef \
+                 constraints/l2p_slice.budgets.tcl
+
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ECO_INPUTS)
+	$(call top_eco_round,$(TOP_ROUTE_DIR),$(TOP_ECO_DIR),eco)
+
+# The second round starts from the first's routed database with its
+# extracted parasitics: the first round's transition repair adds buffers on
+# the long nets into the south slices, whose delay its estimates read 60 ps
+# short at u_slice_se/req_valid (fourth pass), so the budgets they move are
+# met only by a round that times them extracted.
+$(TOP_ECO2_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_INPUTS)
+	$(call top_eco_round,$(TOP_ECO_DIR),$(TOP_ECO2_DIR),eco2)
 
 # ---- hand-off views ---------------------------------------------------------------------
 # One session per corner, so each Liberty view carries only its own corner's
@@ -154,5 +170,5 @@ cts-top:   $(TOP_ROUTE_DIR)/4_cts.odb
 grt-top:   $(TOP_ROUTE_DIR)/5_1_grt.odb
 route-top: $(TOP_ROUTE_DIR)/5_route.odb
 final-top: $(TOP_ROUTE_DIR)/6_final.gds
-eco-top:   $(TOP_ECO_DIR)/6_final.gds
+eco-top:   $(TOP_ECO2_DIR)/6_final.gds
 views-top: $(TOP_VIEWS)/l2p_top.lef
