@@ -95,8 +95,8 @@ swap and repair     3 slew drivers to LVT; 26 slew nets repaired; 12 cells
 after repair        request 555.1 ps, ``rsp`` -41.9 ps, dir_axi -35.0 ps;
                     every group within its budget
 route               792 nets changed; all 43,580 signal nets routed again:
-                    12,466, 1,318, 750, 37, 4, 4, 0 violations; 76 min 41 s
-                    at 11 threads, 21.9 GB peak
+                    12,466, 1,318, 750, 37, 4, 4, 0 violations; detailed
+                    route 74 min 29 s at 11 threads, 21.9 GB peak
 finish              227 s; the flow's final report reads +43.0 ps of setup
 ==================  ==========================================================
 
@@ -141,5 +141,88 @@ ECO variant: **SIGNOFF PASS l2p_slice**, 28 checks, 880 s; verdict lines in
 6 Second ECO round
 ==================
 
-``make eco-top THREADS=11`` again, with the transition limit, from the same
-routed top of section 1.
+``make eco-top THREADS=11`` again (flow of commit f0cfd95), with the
+transition limit, from the same routed top of section 1. The budget figures
+before repair equal the first round's:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+routed, extracted   382 pins over 320 ps (the slices' inputs and 3 cell pins)
+swap and repair     3 slew drivers to LVT; 465 buffers in 237 nets for
+                    transition; 12 cells resized for setup (10 of them to
+                    LVT); 442 hold buffers
+after repair        ``req_valid`` 316.7, request 555.1, ``dir_fill`` 597.1,
+                    ``ctl_in`` 335.6 ps; ``rsp`` -41.9, dir_axi -35.0,
+                    ``ctl_out`` -38.8 ps; every group within its budget
+route               1,517 nets changed; all 43,953 signal nets routed again:
+                    13,176, 1,334, 759, 14, 1, 1, 0 violations; detailed
+                    route 73 min 0 s at 11 threads, 21.8 GB peak; stage 4,502 s
+finish              245 s; the flow's final report reads +39.3 ps of setup
+==================  ==========================================================
+
+7 Top sign-off of the second round
+==================================
+
+``make signoff-top THREADS=12 SIGNOFF_FLAGS=--record`` (views of the second
+round, then ``signoff run signoff/l2p_top.toml -j 12 -D variant=eco
+--record``), 28 min for the run (drc the longest, 1,661 s):
+
+    SIGNOFF FAIL l2p_top (not signed off): 27 passed; failed: drc, slack
+
+Passed among others: electrical (no pin over its limit), setup +39.3 ps,
+clocks 16 of 16 (port skew 57.3 ps), ir 1.24%, macros (the slice LEF equals
+the views), levels (the slice's run passes on the same GDS and RTL), lvs,
+equiv, bench, gatesim, coverage (100% of lines, 99.1% of branches), mutants
+(96.7% and 90.0%), power 185.7 mW. Verdict lines:
+``runs/l2p_top_signoff.txt``. The two failures:
+
+- slack: hold -1.01 ps at FF on 3 of 20,819 endpoints, in both modes
+  (``g_port[3].u_port.wt_addr[38]`` into ``u_axi_master.g_queue[3]``); the
+  round's hold repair had left +2.4 ps on the flow's extraction.
+- drc: 186 markers of M4.W.3 in one drawn window (of 245) over two tag
+  SRAMs of ``u_slice_sw``. The kit's SRAMs have no layout, so their cells in
+  the slice's GDS are empty (read back with KLayout: 0 shapes in
+  ``fakeram7_64x28`` and ``fakeram_256x128``). The slice's own run draws
+  them as their LEF pins; the top's run does so only for its own black box
+  (``fakeram_256x64``). The markers sit on every 0.384 um rail row of the
+  SRAMs and at both edges of each M5 strap of the tag grid (0.312 um wide,
+  2.16 um pitch), where the strap vias' M4 enclosures would merge into the
+  SRAM's own 0.096 um M4 supply rails. The item is a ``tool:`` row of
+  ``signoff/pending``; no own check stands in for it yet.
+
+8 Flat timing of the second round
+=================================
+
+``scripts/flat_timing`` on the second round's netlist and the slice's views,
+both with the flow's extraction (``THREADS=3``, 54 of 58 items):
+
+=======  ============================  ==========================================
+Corner   Result                        Misses
+=======  ============================  ==========================================
+SS func  setup +18.2 ps or more in     budgets of ``u_slice_se``: ``req_valid``
+         every slice context, +39.3    377.2 ps (351), request 578.0 ps (575),
+         ps in the top                 ``dir_fill`` 646.3 ps (616)
+FF func  hold +6.3 ps or more in the   the top's own hold -1.0 ps (as sign-off)
+         slices; every output budget
+         met
+shift    met in every context          none
+=======  ============================  ==========================================
+
+The transition limit cured the south slices' setup (-29.3 ps before), but
+its 465 buffers on the long nets into them delayed three input groups of
+``u_slice_se`` past their budgets. The round's own estimate after repair had
+read ``req_valid`` 316.7 ps: the new buffers' wires were estimated, not
+extracted. Timed extracted (third round's log), the same figures are 377.3, 594.8 and
+644.7 ps: within 2 ps of flat timing for ``req_valid`` and ``dir_fill``,
+17 ps on the safe side for the request payload.
+
+9 Third ECO round
+=================
+
+A make rule of its own (variant ``eco2``, commit 1aa6bd9) starts the same
+round from the second round's routed database and its extraction: 18 inputs
+under a path delay, 8 capturing registers with extra hold uncertainty;
+after repair every group is within its budget (``req_valid`` 327.8,
+request 561.4, ``dir_fill`` 604.9 ps), 133 nets changed, and all 44,860
+signal nets are routed again. It was running at the time of this record.

@@ -12,7 +12,7 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
 ## Status
 
-**The slice is signed off; the top is not yet.** The design is in its fourth pass through layout
+**The slice is signed off; the top is not.** The design is in its fourth pass through layout
 (record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
 slice. The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10).
@@ -22,17 +22,21 @@ folder of the third pass, not a clean checkout): **SIGNOFF PASS l2p_slice**, 28 
 (`runs/l2p_slice_signoff.txt`). Its database is the routed ECO variant of the third pass, built
 stage by stage.
 
-The top was routed on the signed-off slice's views and finished with its ECO stage, which now also
-meets the slices' port budgets (design plan, section 7.3). That first round met every budget in
-flat timing, but flat timing then showed setup misses of 29 ps in the south slices, caused by 786 ps
-transitions at their input pins, which the slice's timing model leaves without a limit. The second
-ECO round, which holds those pins to 320 ps, is running; the top's whole sign-off follows it.
-Figures name their record in the table; `signoff/pending` lists every miss.
+The top was routed on the signed-off slice's views and finished with its routed ECO stage, which
+now also meets the slices' port budgets (design plan, section 7.3) and holds the slices' input pins
+to 320 ps of transition (design review, F1). Its whole sign-off (second ECO round) gives
+**SIGNOFF FAIL l2p_top**: 27 checks pass, hold misses by 1.0 ps at FF on 3 endpoints, and drc
+reports 186 markers that lie where the slice's SRAMs, which have no layout, would cover them (a
+`tool:` row of `signoff/pending`; no own check stands in for it yet). Flat timing of that round
+meets setup in every context (+18.2 ps) but misses three input budgets of `u_slice_se` by 3 to
+30 ps. A third ECO round (variant `eco2`), timed on the second's extraction, repairs hold and those
+budgets; it was routing when these figures were recorded. Figures name their record in the table;
+`signoff/pending` lists every miss.
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst` (flow of commit 8aafb82). "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's second ECO round (flow of commit f0cfd95) with its whole sign-off run and flat timing on the flow's extraction. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -43,13 +47,13 @@ SRAMs rest on their typical-only model, so they are estimates.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | third |
-| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | third |
-| core clock, top | 1176 ps at SS | setup +23.2 ps in both modes | met | third |
-| hold, top | 0 ps, every corner and mode | fourth pass, first ECO round: +2.1 ps at FF (flow extraction); sign-off's slack check of that round found nothing failing under the old -0.7 ps rows | met, not yet signed off | fourth |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top passes (clocks 16 of 16) | met | third |
+| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | fourth |
+| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | fourth |
+| core clock, top | 1176 ps at SS | setup +39.3 ps in both modes | met | fourth |
+| hold, top | 0 ps, every corner and mode | -1.0 ps at FF on 3 of 20,819 endpoints | missed (pending; third ECO round) | fourth |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 57.3 ps, clocks 16 of 16 | met | fourth |
 | clock slew, slice | 60 ps at TT | 44.8 ps | met | third |
-| data slew, top | 320 ps | no pin over | met | third |
+| data slew, top | 320 ps | no pin over, the slices' input pins included (the second ECO round holds them to 320 ps) | met | fourth |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
@@ -61,13 +65,13 @@ SRAMs rest on their typical-only model, so they are estimates.
 | channels between slices | at most 10 um, plain | 7.97 um, no cells | met | third |
 | SLVT share | at most 25% per level | 0% at both levels | met | third |
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
-| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.03% (VSS) | met | third |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc not run on this pass | open at the top | third |
+| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% | met | fourth |
+| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row) | open at the top | fourth |
 | scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716) | met | signoff |
-| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | third |
-| coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | met | signoff |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
+| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | fourth pass, first ECO round (flow extraction): every port budget met, hold met everywhere; setup -29.3 ps in sw and -28.3 ps in se from 786 ps transitions at the south slices' inputs | missed (pending; second ECO round running) | fourth |
+| flat timing, four contexts | no negative slack after one rebudget | second ECO round (flow extraction): setup +18.2 ps or more in every context, hold met in the slices, the top's own hold -1.0 ps; budgets of `u_slice_se` missed: req_valid 377.2 ps (351), request 578.0 (575), dir_fill 646.3 (616) | missed (pending; third ECO round) | fourth |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -116,39 +120,44 @@ check, the bad-input cases of the own checks and of the bench, and `signoff run 
 levels. `make` builds both levels through placement, and `make model` runs the protocol models.
 
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS and hand-off views (the
-slice with its routed ECO round), runs `signoff run` on the slice and then on the top, and then the
-project's own scripts: flat timing and its bad inputs, the target checks, the scan path check, the
-scan shift simulation of both routed levels and the four-state reset simulation. It takes about
-five hours at 8 to 11 threads. In the third pass the slice's ECO round routed every net again in
-51 minutes at 10 threads (1 h 23 min at 4), and the top's detailed route took 1 h 22 min at 11
-threads, with other runs beside them. `make handoff` gathers the hand-off views and reads each one
+slice with its routed ECO round, the top with two), runs `signoff run` on the slice and then on the
+top (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), and then the project's
+own scripts: flat timing and its bad inputs, the target checks, the scan path check, the scan shift
+simulation of both routed levels and the four-state reset simulation. From a clean checkout it
+takes about ten hours at 8 to 11 threads. In the fourth pass the top's detailed route took
+72 min at 11 threads and each of its ECO rounds about 80 min (every net routed again), the
+slice's whole sign-off 15 min at 8 threads and the top's 28 min at 12. `make handoff` gathers the hand-off views and reads each one
 back (integration notes, section 7).
 
 ## Open items
 
-Closed, with the run that shows it (design review, section 4): the static IR drop of both levels
-(C1), the top's setup and slew after detailed routing (C2, +23.2 ps and no slew miss, third
-pass; timing-driven placement; the correlation record `runs/2026-12-21-correlation.rst`), the
-slice LEF in the top's database and the band inside the north slices' edges (C3, sign-off
-`macros` of the top and `scripts/check_targets`, third pass), the scan-data paths in func-mode
-flat timing (C4), the `test_mode` bypass of the reset synchronizers (C6, crossings, structure, the
-reset X check and the scan shift simulation of both routed levels), the cell count against the
-corrected plan (C7), the top's clock script on the timer's own queries (C8), the bound checkers of
-review items R2 and R5 (D1), every surviving mutant answered but one (D2), both resets alone in
-mid-traffic (D3), and the slice's whole sign-off (SIGNOFF PASS, third pass).
+Closed, with the run that shows it (design review, sections 4 and 5): the static IR drop of both
+levels (C1), the top's setup and slew after detailed routing (C2; fourth pass +39.3 ps, no pin
+over its limit), the slice LEF in the top's database and the band inside the north slices' edges
+(C3, sign-off `macros` of the top and `scripts/check_targets`, third pass), the scan-data paths in
+func-mode flat timing (C4), the dir_axi hold that the top owed the slices (C5: every output budget
+met in flat timing of the fourth pass), the `test_mode` bypass of the reset synchronizers (C6), the
+cell count against the corrected plan (C7), the top's clock script on the timer's own queries
+(C8), the bound checkers of review items R2 and R5 (D1), every surviving mutant answered but one
+(D2), both resets alone in mid-traffic (D3), the slice's whole sign-off (SIGNOFF PASS, fourth pass),
+and the top built on the signed-off slice's views (sign-off `levels` passes).
 
 Open, in the order they will be worked:
 
-- the top built again from floorplan on the views of the signed-off slice (global route done:
-  +39.2 ps, 0 overflow, record section 9), routed, and finished with its ECO stage
-  (`make eco-top`, which now routes every net again), to close its hold at FF (-0.7 ps) and the
-  two budget misses of flat timing (req into `u_slice_se` 607.5 ps against 575, dir_axi hold of
-  `u_slice_ne` 48.5 ps against 40, C5);
-- the top's whole sign-off run with drc, its level check against the slice's run, and one
-  `make signoff` from a clean checkout;
+- the top's third ECO round (variant `eco2`, `make eco-top`), for its hold at FF (-1.0 ps) and the
+  three input budgets of `u_slice_se` that the second round's transition buffers moved (F1, C5);
+  then its whole sign-off and flat timing with sign-off's parasitics;
+- sign-off `drc` of the top: 186 markers over the slice's tag SRAMs, whose kit views have no
+  layout (a `tool:` row); an own check that the markers lie on the SRAMs' supply pins is not yet
+  written;
+- the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
+  stage does (F1);
+- one `make signoff` from a clean checkout (about ten hours of layout), the scan shift simulation,
+  `scripts/check_targets` and the reset X check on the final top of this pass;
 - the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
   on DRT-1231, so it routes every net again (C9, not met);
-- the hand-off views of this pass (`make handoff`) and release 1.0.
+- the hand-off views of this pass (`make handoff`; the slice's half was built and read its
+  sign-off slack back, 13.6 ps setup and 6.2 ps hold) and release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -174,9 +183,13 @@ Open, in the order they will be worked:
 - The slice's signed-off ECO variant was made by the make rule's commands run by hand at 4
   threads, beside the top's route; make's own rule runs it at the thread count it is given, and
   the detailed router repeats exactly only at a fixed count.
-- The top of the third pass was laid out on the views of the slice's first ECO variant, not on
-  those of the signed-off slice, and its figures come from variant `eco_swap`, which a scratch
-  session made with the ECO stage's swap step alone; the Makefile has no rule for it.
+- The slice's timing model gives its pins no transition limit and lumps its input wires as a pin
+  load; the top's ECO stage adds the limit and the slices' mean clock and input wires from the
+  slice's views (design plan, section 7.3), but its request-payload figure is up to 28 ps
+  pessimistic, and the budget path delays are chosen before the transition repair, whose buffers
+  the round then times only by estimate.
+- The top's ECO stage gives the capturing registers of slice outputs extra hold uncertainty, which
+  also lands on their scan-in paths, so those take hold buffers that they do not need.
 - The flow's estimates differ from extraction by up to 60 ps at the top's worst endpoints; a layer
   RC fitted from extraction made them worse and was not adopted (`runs/2026-12-21-correlation.rst`).
 - The top's flow adds `set_false_path -setup` from `scan_en` and `test_mode` after the tree (its
