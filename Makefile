@@ -354,6 +354,28 @@ include flow/backend.mk
 include flow/backend_top.mk
 include flow/handoff.mk
 
+# Stand-in for sign-off's drc at the top on M4.W.3 (signoff/pending, a tool:
+# row): each marker must lie inside a supply pin of one of the slices' SRAMs,
+# which have no layout and which the top's run does not draw.
+BLACKBOX_PINS = $(BUILD)/checks/blackbox_drc/slice_pins.txt
+BLACKBOX_JUDGE = STEP=judge ODB=$(TOP_ROUTED)/6_final.odb PINS=$(BLACKBOX_PINS) RULE=M4.W.3 LAYER=M4
+
+$(BLACKBOX_PINS): $(FINAL_DIR)/6_final.gds scripts/check_blackbox_drc.tcl
+	@mkdir -p $(@D)
+	STEP=pins ODB=$(FINAL_DIR)/6_final.odb OUT=$@ $(openroad_run) scripts/check_blackbox_drc.tcl > $(@D)/pins.log
+
+blackbox-drc: $(BLACKBOX_PINS)
+	$(BLACKBOX_JUDGE) MARKERS=$(BUILD)/signoff/l2p_top/drc/violations.txt $(openroad_run) scripts/check_blackbox_drc.tcl \
+	  | grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license"; test $${PIPESTATUS[0]} -eq 0
+
+# A marker off every SRAM must make it fail.
+blackbox-cases: $(BLACKBOX_PINS)
+	@if $(BLACKBOX_JUDGE) MARKERS=tests/cases/blackbox_drc_offrail.txt $(openroad_run) scripts/check_blackbox_drc.tcl \
+	  > $(BUILD)/checks/blackbox_drc/offrail.log 2>&1; then echo "check_blackbox_drc passed a marker off every SRAM"; exit 1; fi
+	@grep -q "^FAIL marker off every SRAM supply pin: M4.W.3 150.000" $(BUILD)/checks/blackbox_drc/offrail.log
+	@echo "check_blackbox_drc fails on tests/cases/blackbox_drc_offrail.txt, as it must"
+
+
 # ---- whole sign-off -------------------------------------------------------------------
 # Every level from a clean checkout to GDS and views, the command on each level
 # (the slice first, since the top's levels check reads its run), then the
@@ -362,7 +384,7 @@ include flow/handoff.mk
 # The routed top that every check reads: the route variant, or the ECO variant
 # once TOP_FINAL_DIR names it (flow/backend_top.mk).
 TOP_ROUTED    = $(TOP_FINAL_DIR)
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing flat-cases check-targets targets-cases \
+SIGNOFF_STEPS := signoff-slice signoff-top blackbox-drc blackbox-cases flat-timing flat-cases check-targets targets-cases \
                  check-scan-paths scan-shift-routed reset-xcheck
 
 # SIGNOFF_FLAGS passes more options to both runs, such as --record.
@@ -393,6 +415,6 @@ signoff:
 	@cd $(BUILD)/signoff_steps && echo "$$(grep -l pass *.result | wc -l) passed, $$(grep -l fail *.result | wc -l) failed"
 	@! grep -q fail $(BUILD)/signoff_steps/*.result
 
-.PHONY: reset-xcheck scan-shift-slice flat-timing flat-cases check-targets targets-cases cell-growth \
+.PHONY: blackbox-drc blackbox-cases reset-xcheck scan-shift-slice flat-timing flat-cases check-targets targets-cases cell-growth \
         check-scan-paths own-cases ci-physical \
         signoff signoff-slice signoff-top scan-shift-routed

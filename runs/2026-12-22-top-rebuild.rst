@@ -189,7 +189,12 @@ equiv, bench, gatesim, coverage (100% of lines, 99.1% of branches), mutants
   SRAMs and at both edges of each M5 strap of the tag grid (0.312 um wide,
   2.16 um pitch), where the strap vias' M4 enclosures would merge into the
   SRAM's own 0.096 um M4 supply rails. The item is a ``tool:`` row of
-  ``signoff/pending``; no own check stands in for it yet.
+  ``signoff/pending``. ``make blackbox-drc`` (``scripts/check_blackbox_drc.tcl``)
+  stands in for it: it reads the slices' SRAM supply pins from the slice's
+  database, places them as the top places the slices, and passed with all
+  186 markers strictly inside the M4 pins of ``u_lookup.g_way[3]`` (127) and
+  ``g_way[2]`` (59) of ``u_slice_sw``; ``make blackbox-cases`` saw it fail on
+  ``tests/cases/blackbox_drc_offrail.txt`` (one marker in open core).
 
 8 Flat timing of the second round
 =================================

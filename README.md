@@ -27,7 +27,8 @@ now also meets the slices' port budgets (design plan, section 7.3) and holds the
 to 320 ps of transition (design review, F1). Its whole sign-off (second ECO round) gives
 **SIGNOFF FAIL l2p_top**: 27 checks pass, hold misses by 1.0 ps at FF on 3 endpoints, and drc
 reports 186 markers that lie where the slice's SRAMs, which have no layout, would cover them (a
-`tool:` row of `signoff/pending`; no own check stands in for it yet). Flat timing of that round
+`tool:` row of `signoff/pending`; the project's `make blackbox-drc` stands in and finds all 186
+inside the supply pins of two tag SRAMs of `u_slice_sw`). Flat timing of that round
 meets setup in every context (+18.2 ps) but misses three input budgets of `u_slice_se` by 3 to
 30 ps. A third ECO round (variant `eco2`), timed on the second's extraction, repairs hold and those
 budgets; it was routing when these figures were recorded. Figures name their record in the table;
@@ -66,7 +67,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | SLVT share | at most 25% per level | 0% at both levels | met | third |
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
 | static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% | met | fourth |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row) | open at the top | fourth |
+| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | fourth |
 | scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716) | met | signoff |
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
 | coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
@@ -95,7 +96,7 @@ of both levels (integration notes, section 8).
 | `model/` | Murphi models of the walk protocol and the slice pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the slice's port budgets |
 | `flow/` | Tcl flow library (`lib/`) and per-level setup, floorplan, power grid, clock and ECO files |
-| `scripts/` | the project's own checks: targets, scan paths, scan shift, reset X check, flat timing, hand-off read-back |
+| `scripts/` | the project's own checks: targets, scan paths, scan shift, reset X check, flat timing, hand-off read-back, the DRC markers over the slices' SRAMs |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes |
 | `runs/` | run table, run records, verdict lines and layout pictures |
@@ -122,7 +123,8 @@ levels. `make` builds both levels through placement, and `make model` runs the p
 `make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS and hand-off views (the
 slice with its routed ECO round, the top with two), runs `signoff run` on the slice and then on the
 top (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), and then the project's
-own scripts: flat timing and its bad inputs, the target checks, the scan path check, the scan shift
+own scripts: the stand-in for the top's drc over the slices' SRAMs and its bad input, flat timing and
+its bad inputs, the target checks, the scan path check, the scan shift
 simulation of both routed levels and the four-state reset simulation. From a clean checkout it
 takes about ten hours at 8 to 11 threads. In the fourth pass the top's detailed route took
 72 min at 11 threads and each of its ECO rounds about 80 min (every net routed again), the
@@ -148,8 +150,8 @@ Open, in the order they will be worked:
   three input budgets of `u_slice_se` that the second round's transition buffers moved (F1, C5);
   then its whole sign-off and flat timing with sign-off's parasitics;
 - sign-off `drc` of the top: 186 markers over the slice's tag SRAMs, whose kit views have no
-  layout (a `tool:` row); an own check that the markers lie on the SRAMs' supply pins is not yet
-  written;
+  layout (a `tool:` row); `make blackbox-drc` stands in for it and passes (all 186 lie inside the
+  SRAMs' supply pins), and it fails on its bad input `tests/cases/blackbox_drc_offrail.txt`;
 - the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
   stage does (F1);
 - one `make signoff` from a clean checkout (about ten hours of layout), the scan shift simulation,
