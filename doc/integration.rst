@@ -252,23 +252,27 @@ since the kit's SRAM views carry no power of their own.
 9 Flat timing
 =============
 
-Flat timing reads sign-off's netlists and extracted SPEF of both levels, with
-each slice copy in its placed context, and times them one corner and mode a
-session. The table gives the worst slack in picoseconds from the third pass
-(``runs/flat_timing.txt``). That top was built on the views of the slice's
-first ECO variant of the pass, so these figures are not yet those of the
-signed-off slice, and no release run exists.
+Flat timing (``scripts/flat_timing``) reads both levels' netlists and
+extracted parasitics, with each slice copy in its placed context, and times
+them one corner and mode a session. The table gives the worst slack in
+picoseconds from the fourth pass, second ECO round of the top, on the slice's
+views and the top's netlist, both with the flow's extraction
+(``runs/2026-12-22-top-rebuild.rst``, section 8); no release run exists, and
+the third ECO round that answers the misses below has not yet been timed
+flat.
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top
 =====  ======  ==========  ==========  ==========  ==========  ==========
-func   SS      +17.8       +18.6       +18.3       +18.5       +23.2
-func   FF      hold +8.0   hold +8.6   hold +8.5   hold +8.6   hold -0.7
-shift  SS      +6,524      +6,463      +6,286      +6,009      +938
-shift  FF      hold +10.1  hold +10.1  hold +10.1  hold +10.1  hold +5.7
+func   SS      +18.2       +19.1       +18.8       +18.9       +39.3
+func   FF      hold +6.3   hold +6.9   hold +6.7   hold +6.9   hold -1.0
+shift  SS      +6,517      +6,482      +6,358      +6,278      +940
+shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +6.7
 =====  ======  ==========  ==========  ==========  ==========  ==========
 
-Against the version-2 budgets, the top delivers the req group to
-``u_slice_se`` at 607.5 ps (budget 575 ps), and the dir_axi outputs of
-``u_slice_ne`` need 48.5 ps of hold past the slice mean (budget 40 ps). Every
-other group is within its budget in every context.
+Against the version-2 budgets, every output group is met in every context
+(dir_axi -36.4 ps against -40 at ``u_slice_nw``, ``rsp`` -43.8 ps against
+-48 at ``u_slice_ne``), and three input groups of ``u_slice_se`` are not:
+``req_valid`` 377.2 ps (351), the request payload 578.0 ps (575) and
+``dir_fill`` 646.3 ps (616). The buffers that hold the slices' input pins to
+320 ps of transition delayed them (design review, F1).
