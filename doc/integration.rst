@@ -116,9 +116,10 @@ VSS) rather than along the whole length of every strap, because a strap fed
 over its length would hide the drop in the straps between bumps. A chip that
 places its bumps further apart must analyse the drop again.
 
-Sign-off's static analysis of the third pass gives a worst drop of 0.68%
-(VDD) in the signed-off slice and 1.03% (VSS) in the top, against 1% and 2%
-(record ``runs/2026-12-21-third-pass.rst``).
+Sign-off's static analysis gives a worst drop of 0.68% (VDD) in the
+signed-off slice (fourth pass, the same as the third) and 1.24% in the top of
+the fourth pass's second ECO round, against 1% and 2% (record
+``runs/2026-12-22-top-rebuild.rst``).
 
 The per-macro power estimates below set the first grid. The cells' power
 comes from the testbench's sustained workload.
