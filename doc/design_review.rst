@@ -353,8 +353,9 @@ the rebuilt design, a cover is marked open.
        than the slice's model while it repairs (design plan, section 7.3).
      - ``scripts/flat_timing`` at FF, all four contexts. Third pass: hold
        met in every context (+8.0 ps), dir_axi of ``u_slice_ne`` 48.5 ps
-       against 40. Fourth pass, first ECO round (flow extraction): every
-       port group within its budget (dir_axi -34.6 ps against -40)
+       against 40. Fourth pass, third ECO round (sign-off's parasitics):
+       every input budget met; dir_axi of ``u_slice_nw`` 40.2 ps against
+       40, open
    * - C6
      - ``test_mode`` drives nothing, and the reset synchronizers' flops are
        off the chains, so in scan test every synchronous reset is held by
@@ -417,6 +418,7 @@ the rebuilt design, a cover is marked open.
      - The top's ECO round holds every pin without a Liberty limit to
        320 ps (``set_max_transition`` on the design). The tree and route
        stages do not yet, so a clean build depends on the round.
-     - ``scripts/flat_timing``, SS func, sw and se. Open until the second
-       ECO round of the fourth pass is timed flat
+     - ``scripts/flat_timing``, SS func, sw and se. Closed in the ECO
+       rounds: setup +18.8 ps (sw) and +19.0 ps (se), fourth pass, third
+       round; open at the tree and route stages
 

@@ -118,7 +118,7 @@ places its bumps further apart must analyse the drop again.
 
 Sign-off's static analysis gives a worst drop of 0.68% (VDD) in the
 signed-off slice (fourth pass, the same as the third) and 1.24% in the top of
-the fourth pass's second ECO round, against 1% and 2% (record
+the fourth pass's second and third ECO rounds, against 1% and 2% (record
 ``runs/2026-12-22-top-rebuild.rst``).
 
 The per-macro power estimates below set the first grid. The cells' power
@@ -253,27 +253,24 @@ since the kit's SRAM views carry no power of their own.
 9 Flat timing
 =============
 
-Flat timing (``scripts/flat_timing``) reads both levels' netlists and
-extracted parasitics, with each slice copy in its placed context, and times
-them one corner and mode a session. The table gives the worst slack in
-picoseconds from the fourth pass, second ECO round of the top, on the slice's
-views and the top's netlist, both with the flow's extraction
-(``runs/2026-12-22-top-rebuild.rst``, section 8); no release run exists, and
-the third ECO round that answers the misses below has not yet been timed
-flat.
+Flat timing (``scripts/flat_timing``) reads sign-off's netlists and
+extracted SPEF of both levels, with each slice copy in its placed context,
+and times them one corner and mode a session. The table gives the worst
+slack in picoseconds from the fourth pass: the signed-off slice and the
+top's third ECO round (``runs/flat_timing.txt``, record
+``runs/2026-12-22-top-rebuild.rst``). No release run exists.
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top
 =====  ======  ==========  ==========  ==========  ==========  ==========
-func   SS      +18.2       +19.1       +18.8       +18.9       +39.3
-func   FF      hold +6.3   hold +6.9   hold +6.7   hold +6.9   hold -1.0
-shift  SS      +6,517      +6,482      +6,358      +6,278      +940
-shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +6.7
+func   SS      +18.4       +19.2       +18.8       +19.0       +38.8
+func   FF      hold +6.4   hold +6.9   hold +6.7   hold +6.9   hold +4.3
+shift  SS      +6,516      +6,492      +6,370      +6,317      +940
+shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +4.6
 =====  ======  ==========  ==========  ==========  ==========  ==========
 
-Against the version-2 budgets, every output group is met in every context
-(dir_axi -36.4 ps against -40 at ``u_slice_nw``, ``rsp`` -43.8 ps against
--48 at ``u_slice_ne``), and three input groups of ``u_slice_se`` are not:
-``req_valid`` 377.2 ps (351), the request payload 578.0 ps (575) and
-``dir_fill`` 646.3 ps (616). The buffers that hold the slices' input pins to
-320 ps of transition delayed them (design review, F1).
+Against the version-2 budgets every input group is met in every context
+(closest: ``dir_fill`` 615.2 ps against 616 and ``ctl_in`` 456.8 against
+460 at ``u_slice_se``), and so is every output group but one: the dir_axi
+outputs of ``u_slice_nw`` need 40.2 ps of hold past the slice mean against
+40 (``wt_addr[11]``).

@@ -225,9 +225,83 @@ extracted. Timed extracted (third round's log), the same figures are 377.3, 594.
 9 Third ECO round
 =================
 
-A make rule of its own (variant ``eco2``, commit 1aa6bd9) starts the same
-round from the second round's routed database and its extraction: 18 inputs
-under a path delay, 8 capturing registers with extra hold uncertainty;
-after repair every group is within its budget (``req_valid`` 327.8,
-request 561.4, ``dir_fill`` 604.9 ps), 133 nets changed, and all 44,860
-signal nets are routed again. It was running at the time of this record.
+A make rule of its own (variant ``eco2``, commit 1aa6bd9) runs the same
+round from the second round's routed database and its extraction, with
+``make eco-top THREADS=11``:
+
+==================  ==========================================================
+Step                Result
+==================  ==========================================================
+routed, extracted   budgets of ``u_slice_se``: ``req_valid`` 377.3 ps, request
+                    594.8 ps, ``dir_fill`` 644.7 ps (351, 575, 616); outputs
+                    within; 5 pins over 320 ps
+budgets applied     18 inputs under a path delay, 8 capturing registers with
+                    up to 90.9 ps of extra hold uncertainty; with them, setup
+                    -33.7 ps and hold -68.5 ps
+repair              27 buffers in 18 nets for transition; 9 cells resized for
+                    setup (7 of them to LVT); 34 hold buffers
+after repair        ``req_valid`` 327.8, request 561.4, ``dir_fill`` 604.9,
+                    ``ctl_in`` 432.0 ps; ``rsp`` -42.7, dir_axi -35.0,
+                    ``ctl_out`` -41.4 ps; every group within its budget
+route               133 nets changed; all 44,860 signal nets routed again:
+                    12,994, 1,475, 875, 23, 0 violations; detailed route
+                    74 min 12 s at 11 threads, 22.4 GB peak; stage 4,624 s
+finish              246 s; the flow's final report reads +38.8 ps of setup
+==================  ==========================================================
+
+10 Top sign-off and flat timing of the third round
+==================================================
+
+``make signoff-top THREADS=10 SIGNOFF_FLAGS=--record`` (views of variant
+``eco2``, then ``signoff run signoff/l2p_top.toml -j 10 -D variant=eco2
+--record``), 29 min for the run (drc 1,742 s):
+
+    SIGNOFF FAIL l2p_top (not signed off): 26 passed; failed: slack, clocks; open: drc
+
+- slack: setup +38.8 ps, hold +4.3 ps at FF. The check fails only on the
+  two hold rows of ``signoff/pending``, which had nothing left under them;
+  they are removed.
+- clocks: port skew 58.88 ps against 58.8 at SS, at
+  ``u_axi_master.r_id_q[6]`` (1 of 526 port registers); the second round
+  read 57.3 ps. Its clock leaf ``clkbuf_leaf_187_clk_regs`` (BUFx12, RVT)
+  feeds 13 AXI R port registers, all late of the port mean once the round
+  had routed the clock nets again. A pending row; its LVT flavour, which
+  needs no routing, was not tried.
+- drc: OPEN on the ``tool:`` row (the same 186 markers as the second
+  round's). ``make signoff-step-blackbox-drc`` passed again (186 of 186
+  inside the supply pins of ``u_slice_sw``'s tag SRAMs) and
+  ``make signoff-step-blackbox-cases`` saw its bad input fail.
+
+Passed among others: electrical, ir 1.24%, power 185.7 mW, levels, macros,
+lvs, equiv, bench (hit latency 8 cycles), gatesim, coverage (100% and 99.1%),
+mutants (96.7% and 90.0%). Verdict lines: ``runs/l2p_top_signoff.txt``.
+
+``make signoff-step-flat-timing`` on sign-off's netlists and SPEF of both
+levels (``runs/flat_timing.txt``), 57 of 58 items:
+
+=======  ====================================  ==================================
+Corner   Result                                Misses
+=======  ====================================  ==================================
+SS func  setup +18.4 ps or more in every       none; every input budget met
+         slice context, +38.8 ps in the top    (``dir_fill`` 615.2 ps against
+                                               616, ``ctl_in`` 456.8 against 460)
+FF func  hold +6.4 ps or more in the slices,   dir_axi of ``u_slice_nw``: 40.2 ps
+         +4.3 ps in the top                    of hold past the mean, budget 40
+shift    met in every context                  none
+=======  ====================================  ==================================
+
+Other steps of ``make signoff`` on the third round: ``check-targets`` 17 of
+17, ``check-scan-paths`` passed, ``scan-shift-routed`` 4 of 4 chains in the
+slice and 22 of 22 in the top. ``flat-cases``, ``targets-cases`` and
+``reset-xcheck`` were not run in this pass (the reset X check and the scan
+bad-input cases passed in the CI trial of commit 53fd590).
+
+11 What is left
+===============
+
+- Port skew of the top, 0.08 ps over, and the dir_axi hold of
+  ``u_slice_nw``, 0.2 ps over: a fourth round, or a swap step with no
+  routing for the first, then the top's sign-off and flat timing again.
+- The tree and route stages of the top do not hold the slices' input pins
+  to 320 ps (F1); the ECO rounds do.
+- One ``make signoff`` from a clean checkout.

@@ -8,7 +8,7 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the fourth pass (first ECO round): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the fourth pass (third ECO round): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
@@ -22,22 +22,22 @@ folder of the third pass, not a clean checkout): **SIGNOFF PASS l2p_slice**, 28 
 (`runs/l2p_slice_signoff.txt`). Its database is the routed ECO variant of the third pass, built
 stage by stage.
 
-The top was routed on the signed-off slice's views and finished with its routed ECO stage, which
-now also meets the slices' port budgets (design plan, section 7.3) and holds the slices' input pins
-to 320 ps of transition (design review, F1). Its whole sign-off (second ECO round) gives
-**SIGNOFF FAIL l2p_top**: 27 checks pass, hold misses by 1.0 ps at FF on 3 endpoints, and drc
-reports 186 markers that lie where the slice's SRAMs, which have no layout, would cover them (a
-`tool:` row of `signoff/pending`; the project's `make blackbox-drc` stands in and finds all 186
-inside the supply pins of two tag SRAMs of `u_slice_sw`). Flat timing of that round
-meets setup in every context (+18.2 ps) but misses three input budgets of `u_slice_se` by 3 to
-30 ps. A third ECO round (variant `eco2`), timed on the second's extraction, repairs hold and those
-budgets; it was routing when these figures were recorded. Figures name their record in the table;
-`signoff/pending` lists every miss.
+The top was routed on the signed-off slice's views and finished with three routed ECO rounds, which
+now also meet the slices' port budgets (design plan, section 7.3) and hold the slices' input pins to
+320 ps of transition (design review, F1). The third round's whole sign-off gives **SIGNOFF FAIL
+l2p_top**: 26 checks pass (setup +38.8 ps, hold +4.3 ps, electrical, IR drop, levels, lvs, the
+function checks); `clocks` fails on a port skew of 58.88 ps against 58.8 at one AXI R port
+register; `slack` failed only on two pending rows that it had left empty, now removed; and `drc` is
+open on a `tool:` row: 186 markers lie where the slice's SRAMs, which have no layout, would cover
+them, which the project's `make blackbox-drc` confirms for all 186. Flat timing on sign-off's
+parasitics passes 57 of 58 items: setup and hold in every context and every input budget; the
+dir_axi outputs of `u_slice_nw` need 40.2 ps of hold past the slice mean against 40. Figures name
+their record in the table; `signoff/pending` lists every miss.
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's second ECO round (flow of commit f0cfd95) with its whole sign-off run and flat timing on the flow's extraction. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round (variant `eco2`, flow of commit 1aa6bd9) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -50,16 +50,16 @@ SRAMs rest on their typical-only model, so they are estimates.
 |---|---|---|---|---|
 | core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | fourth |
 | hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | fourth |
-| core clock, top | 1176 ps at SS | setup +39.3 ps in both modes | met | fourth |
-| hold, top | 0 ps, every corner and mode | -1.0 ps at FF on 3 of 20,819 endpoints | missed (pending; third ECO round) | fourth |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 57.3 ps, clocks 16 of 16 | met | fourth |
+| core clock, top | 1176 ps at SS | setup +38.8 ps in both modes | met | fourth |
+| hold, top | 0 ps, every corner and mode | +4.3 ps at FF | met | fourth |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 58.88 ps at `u_axi_master.r_id_q[6]`, 1 of 526 port registers | missed at the top by 0.08 ps (pending) | fourth |
 | clock slew, slice | 60 ps at TT | 44.8 ps | met | third |
-| data slew, top | 320 ps | no pin over, the slices' input pins included (the second ECO round holds them to 320 ps) | met | fourth |
+| data slew, top | 320 ps | no pin over, the slices' input pins included (the ECO rounds hold them to 320 ps) | met | fourth |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench |
-| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 132,638 placed (within 10% of the plan), 171,813 routed | met against the plan | third |
+| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 132,635 placed (within 10% of the plan) | met against the plan | fourth |
 | SRAM macros | 37 | 37 | met | third |
 | slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | third |
 | top outline | at most 116,450 um2 | 116,440 um2 | met | third |
@@ -68,11 +68,11 @@ SRAMs rest on their typical-only model, so they are estimates.
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
 | static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% | met | fourth |
 | DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | fourth |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716) | met | signoff |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | fourth |
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
 | coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | second ECO round (flow extraction): setup +18.2 ps or more in every context, hold met in the slices, the top's own hold -1.0 ps; budgets of `u_slice_se` missed: req_valid 377.2 ps (351), request 578.0 (575), dir_fill 646.3 (616) | missed (pending; third ECO round) | fourth |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.4 ps or more and hold +6.4 ps or more in every slice context, top +38.8 and +4.3 ps; every input budget met; dir_axi of `u_slice_nw` 40.2 ps of hold past the mean against 40 | missed by 0.2 ps (pending) | fourth |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -135,31 +135,30 @@ back (integration notes, section 7).
 
 Closed, with the run that shows it (design review, sections 4 and 5): the static IR drop of both
 levels (C1), the top's setup and slew after detailed routing (C2; fourth pass +39.3 ps, no pin
-over its limit), the slice LEF in the top's database and the band inside the north slices' edges
+over its limit, third round +38.8 ps), the slice LEF in the top's database and the band inside the north slices' edges
 (C3, sign-off `macros` of the top and `scripts/check_targets`, third pass), the scan-data paths in
-func-mode flat timing (C4), the dir_axi hold that the top owed the slices (C5: every output budget
-met in flat timing of the fourth pass), the `test_mode` bypass of the reset synchronizers (C6), the
+func-mode flat timing (C4), the `test_mode` bypass of the reset synchronizers (C6), the
 cell count against the corrected plan (C7), the top's clock script on the timer's own queries
 (C8), the bound checkers of review items R2 and R5 (D1), every surviving mutant answered but one
 (D2), both resets alone in mid-traffic (D3), the slice's whole sign-off (SIGNOFF PASS, fourth pass),
-and the top built on the signed-off slice's views (sign-off `levels` passes).
+the top built on the signed-off slice's views (sign-off `levels` passes), the top's hold (+4.3 ps)
+and the transition at the slices' inputs (F1, in the ECO rounds).
 
 Open, in the order they will be worked:
 
-- the top's third ECO round (variant `eco2`, `make eco-top`), for its hold at FF (-1.0 ps) and the
-  three input budgets of `u_slice_se` that the second round's transition buffers moved (F1, C5);
-  then its whole sign-off and flat timing with sign-off's parasitics;
-- sign-off `drc` of the top: 186 markers over the slice's tag SRAMs, whose kit views have no
-  layout (a `tool:` row); `make blackbox-drc` stands in for it and passes (all 186 lie inside the
-  SRAMs' supply pins), and it fails on its bad input `tests/cases/blackbox_drc_offrail.txt`;
+- the top's port skew (58.88 ps against 58.8 at one AXI R port register) and the dir_axi hold of
+  `u_slice_nw` in flat timing (40.2 ps against 40, C5): both within a picosecond, both after the third
+  ECO round routed every net again; then the top's sign-off and flat timing once more;
+- sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
+  kit views have no layout); `make blackbox-drc` stands in for it and passes, and it fails on its
+  bad input `tests/cases/blackbox_drc_offrail.txt`;
 - the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
-  stage does (F1);
-- one `make signoff` from a clean checkout (about ten hours of layout), the scan shift simulation,
-  `scripts/check_targets` and the reset X check on the final top of this pass;
+  rounds do (F1);
+- one `make signoff` from a clean checkout (about ten hours of layout); this pass ran its steps one
+  by one on a staged build folder, and not `flat-cases` or `targets-cases`;
 - the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
   on DRT-1231, so it routes every net again (C9, not met);
-- the hand-off views of this pass (`make handoff`; the slice's half was built and read its
-  sign-off slack back, 13.6 ps setup and 6.2 ps hold) and release 1.0.
+- release 1.0; `make handoff` of this pass is described in the record.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
