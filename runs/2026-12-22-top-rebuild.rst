@@ -296,7 +296,23 @@ slice and 22 of 22 in the top. ``flat-cases``, ``targets-cases`` and
 ``reset-xcheck`` were not run in this pass (the reset X check and the scan
 bad-input cases passed in the CI trial of commit 53fd590).
 
-11 What is left
+11 Hand-off
+===========
+
+``make handoff HANDOFF_THREADS=4`` built both levels' views (the slice's
+10 files, the top's 9, each with its manifest) and read each one back
+(``runs/handoff.txt``): 62 items pass and 5 fail. Manifest, LEF, GDS (the
+top's four slice cells equal to the slice's own layout), Liberty at three
+corners and both levels' func SDC pass, the func SDC within 2 ps of
+sign-off at every corner. The shift SDC of both levels fails against
+sign-off at SS and TT (and the slice's at FF as well), by 7.4 to 18.8 ps,
+with more slack than sign-off reads: with ``scan_en`` at 1 OpenSTA passes
+no rising edge through a clock gate, so the registers behind the gates are
+untimed when the written shift SDC is read alone (integration notes,
+section 7.2), while sign-off times them. The read-back's 3 ps bound for the
+shift mode therefore cannot hold as written; it stays a listed miss.
+
+12 What is left
 ===============
 
 - Port skew of the top, 0.08 ps over, and the dir_axi hold of
@@ -305,3 +321,4 @@ bad-input cases passed in the CI trial of commit 53fd590).
 - The tree and route stages of the top do not hold the slices' input pins
   to 320 ps (F1); the ECO rounds do.
 - One ``make signoff`` from a clean checkout.
+- The hand-off read-back of the shift SDC against sign-off (section 11).

@@ -311,6 +311,46 @@ is named in the last column.
      - \-
      - \-
      - ``2026-12-21-third-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - detailed route on the signed-off slice's views, fourth pass (flow report)
+     - +38.2
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-
+     - ``2026-12-22-top-rebuild.rst``
+   * - l2p_slice
+     - e19e2da
+     - whole sign-off in ``make signoff``, fourth pass
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,425 (cells)
+     - ``2026-12-22-top-rebuild.rst``
+   * - l2p_top
+     - e19e2da
+     - second ECO round (transition limit): whole sign-off
+     - +39.3
+     - 0
+     - -1.0
+     - \-
+     - fail (tool: row)
+     - 6,958 (cells)
+     - ``2026-12-22-top-rebuild.rst``
+   * - l2p_top
+     - e19e2da
+     - third ECO round (eco2): whole sign-off
+     - +38.8
+     - 0
+     - +4.3
+     - \-
+     - open (tool: row)
+     - 6,964 (cells)
+     - ``2026-12-22-top-rebuild.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -158,7 +158,10 @@ Open, in the order they will be worked:
   by one on a staged build folder, and not `flat-cases` or `targets-cases`;
 - the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
   on DRT-1231, so it routes every net again (C9, not met);
-- release 1.0; `make handoff` of this pass is described in the record.
+- `make handoff` builds and reads back both levels' views but fails 5 of 67 items: the shift SDC
+  of both levels reads 7 to 19 ps more slack in OpenSTA than sign-off, which times the registers
+  behind clock gates that OpenSTA leaves untimed with `scan_en` at 1 (`runs/handoff.txt`);
+- release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
