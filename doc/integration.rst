@@ -257,13 +257,13 @@ Flat timing (``scripts/flat_timing``) reads sign-off's netlists and
 extracted SPEF of both levels, with each slice copy in its placed context,
 and times them one corner and mode a session. The table gives the worst
 slack in picoseconds from the fourth pass: the signed-off slice and the
-top's third ECO round (``runs/flat_timing.txt``, record
+top's third ECO round with its clock leaf swap (``runs/flat_timing.txt``, record
 ``runs/2026-12-22-top-rebuild.rst``). No release run exists.
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top
 =====  ======  ==========  ==========  ==========  ==========  ==========
-func   SS      +18.4       +19.2       +18.8       +19.0       +38.8
+func   SS      +18.4       +19.2       +18.8       +19.0       +38.6
 func   FF      hold +6.4   hold +6.9   hold +6.7   hold +6.9   hold +4.3
 shift  SS      +6,516      +6,492      +6,370      +6,317      +940
 shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +4.6

@@ -8,7 +8,8 @@ TOP_RESULTS   := $(BUILD)/l2p_top/results/asap7/l2p_top
 TOP_ROUTE_DIR := $(TOP_RESULTS)/route
 TOP_ECO_DIR   := $(TOP_RESULTS)/eco
 TOP_ECO2_DIR  := $(TOP_RESULTS)/eco2
-TOP_FINAL_DIR := $(TOP_ECO2_DIR)
+TOP_SWAP_DIR  := $(TOP_RESULTS)/swap
+TOP_FINAL_DIR := $(TOP_SWAP_DIR)
 TOP_VIEWS     := $(BUILD)/l2p_top/views
 TOP_LOG       := $(BUILD)/backend_top
 TOP_FLOW_TCL  := $(PROJECT)/flow/l2p_top
@@ -148,6 +149,19 @@ $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ECO_INPUTS)
 $(TOP_ECO2_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.gds $(TOP_ECO_INPUTS)
 	$(call top_eco_round,$(TOP_ECO_DIR),$(TOP_ECO2_DIR),eco2)
 
+# The last step swaps the clock leaf buffers of listed port registers to LVT,
+# which moves no pin, so nothing is routed again (clock_swap.tcl).
+$(TOP_SWAP_DIR)/6_final.gds: $(TOP_ECO2_DIR)/6_final.gds $(TOP_FLOW_TCL)/clock_swap.tcl $(TOP_FLOW_TCL)/clock_swaps.txt
+	@mkdir -p $(TOP_SWAP_DIR) $(TOP_LOG)
+	rm -f $(TOP_SWAP_DIR)/6_1_fill.odb
+	cp -p $(addprefix $(TOP_ECO2_DIR)/,$(TOP_SEED_FILES) 5_route.sdc) $(TOP_SWAP_DIR)/
+	cp -p $(TOP_ECO2_DIR)/5_route.sdc $(TOP_SWAP_DIR)/6_1_fill.sdc
+	$(call top_timed,swap,ODB=$(TOP_ECO2_DIR)/6_final.odb OUT=$(TOP_SWAP_DIR) SWAPS=$(TOP_FLOW_TCL)/clock_swaps.txt \
+	  $(openroad_run) -log $(TOP_LOG)/swap.log $(TOP_FLOW_TCL)/clock_swap.tcl > /dev/null)
+	$(call top_timed,swap_final,$(call top_backend_orfs,swap,do-6_final.sdc do-6_report do-gds))
+	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(TOP_SWAP_DIR)/6_final.def $(TOP_LOG)/l2p_top_swap.png \
+	  $(KIT_LEFS) $(SLICE_VIEWS)/l2p_slice.lef
+
 # ---- hand-off views ---------------------------------------------------------------------
 # One session per corner, so each Liberty view carries only its own corner's
 # delays; the constraints leave the driving cell out (L2P_ABSTRACT).
@@ -170,5 +184,5 @@ cts-top:   $(TOP_ROUTE_DIR)/4_cts.odb
 grt-top:   $(TOP_ROUTE_DIR)/5_1_grt.odb
 route-top: $(TOP_ROUTE_DIR)/5_route.odb
 final-top: $(TOP_ROUTE_DIR)/6_final.gds
-eco-top:   $(TOP_ECO2_DIR)/6_final.gds
+eco-top:   $(TOP_SWAP_DIR)/6_final.gds
 views-top: $(TOP_VIEWS)/l2p_top.lef

@@ -312,12 +312,44 @@ untimed when the written shift SDC is read alone (integration notes,
 section 7.2), while sign-off times them. The read-back's 3 ps bound for the
 shift mode therefore cannot hold as written; it stays a listed miss.
 
-12 What is left
+12 Clock leaf swap
+==================
+
+A last scripted stage (``flow/l2p_top/clock_swap.tcl``, variant ``swap``,
+``make eco-top THREADS=8``) swaps the buffer that drives the clock pin of
+each register listed in ``flow/l2p_top/clock_swaps.txt`` to its LVT flavour,
+which shares the RVT cell's layout, so nothing is routed again. The list
+holds ``u_axi_master.r_id_q[6]``: its leaf ``clkbuf_leaf_187_clk_regs``
+(BUFx12, 13 AXI R port registers and a dummy load) became
+``BUFx12_ASAP7_75t_L``. Stage 3 s, finish 236 s.
+
+``make signoff-top THREADS=14 SIGNOFF_FLAGS=--record`` (variant ``swap``):
+29 min for the run:
+
+    SIGNOFF FAIL l2p_top (not signed off): 27 passed; failed: clocks; open: drc
+
+``clocks`` failed only because nothing was left under the port-skew row of
+``signoff/pending`` (port skew now 55.6 ps against 58.8), and the row is
+removed; ``slack`` passed 39 of 39 (setup +38.8 ps, hold +4.3 ps); ``drc``
+is open on its ``tool:`` row as before. With that row removed, ``drc`` is
+the only item of the top that is not passed, and the top is not signed off
+while it is open. Verdict lines: ``runs/l2p_top_signoff.txt``.
+
+Steps of ``make signoff`` on this variant: ``flat-timing`` 57 of 58 items
+(``runs/flat_timing.txt``; the same miss as the third round's, dir_axi of
+``u_slice_nw`` 40.2 ps against 40; top setup +38.6 ps, hold +4.3 ps),
+``check-targets`` 17 of 17, ``check-scan-paths`` passed (slice 4 of 4, top
+22 of 22 scan inputs).
+
+13 What is left
 ===============
 
-- Port skew of the top, 0.08 ps over, and the dir_axi hold of
-  ``u_slice_nw``, 0.2 ps over: a fourth round, or a swap step with no
-  routing for the first, then the top's sign-off and flat timing again.
+- The dir_axi hold of ``u_slice_nw`` in flat timing, 0.2 ps over: hold
+  delay ahead of the spine register that captures ``wt_addr[11]``, which
+  needs a routed round, then the top's sign-off and flat timing again.
+- Sign-off ``drc`` of the top, open on its ``tool:`` row.
+- The scan shift simulation and ``make handoff`` were run on the third
+  round before the clock leaf swap, not on variant ``swap``.
 - The tree and route stages of the top do not hold the slices' input pins
   to 320 ps (F1); the ECO rounds do.
 - One ``make signoff`` from a clean checkout.

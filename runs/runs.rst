@@ -351,6 +351,16 @@ is named in the last column.
      - open (tool: row)
      - 6,964 (cells)
      - ``2026-12-22-top-rebuild.rst``
+   * - l2p_top
+     - e19e2da
+     - third ECO round and clock leaf swap (swap): whole sign-off
+     - +38.8
+     - 0
+     - +4.3
+     - \-
+     - open (tool: row)
+     - 6,964 (cells)
+     - ``2026-12-22-top-rebuild.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

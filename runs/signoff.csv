@@ -31,7 +31,7 @@ l2p_top,exceptions,18
 l2p_top,hold_slack_ns,0.004324
 l2p_top,max_delays_ns,1.176
 l2p_top,period_ns,1.176
-l2p_top,power_mw,185.708
+l2p_top,power_mw,185.71
 l2p_top,setup_slack_ns,0.038799
 l2p_top,synth_cells,34437
 l2p_top,timed_endpoints,43406

@@ -8,7 +8,7 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the fourth pass (third ECO round): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the fourth pass (third ECO round and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
@@ -24,20 +24,20 @@ stage by stage.
 
 The top was routed on the signed-off slice's views and finished with three routed ECO rounds, which
 now also meet the slices' port budgets (design plan, section 7.3) and hold the slices' input pins to
-320 ps of transition (design review, F1). The third round's whole sign-off gives **SIGNOFF FAIL
-l2p_top**: 26 checks pass (setup +38.8 ps, hold +4.3 ps, electrical, IR drop, levels, lvs, the
-function checks); `clocks` fails on a port skew of 58.88 ps against 58.8 at one AXI R port
-register; `slack` failed only on two pending rows that it had left empty, now removed; and `drc` is
-open on a `tool:` row: 186 markers lie where the slice's SRAMs, which have no layout, would cover
-them, which the project's `make blackbox-drc` confirms for all 186. Flat timing on sign-off's
-parasitics passes 57 of 58 items: setup and hold in every context and every input budget; the
-dir_axi outputs of `u_slice_nw` need 40.2 ps of hold past the slice mean against 40. Figures name
-their record in the table; `signoff/pending` lists every miss.
+320 ps of transition (design review, F1), and a last step that swaps one clock leaf buffer to LVT
+with no routing. Its whole sign-off (variant `swap`) passes every check but `drc`: setup +38.8 ps,
+hold +4.3 ps, port skew 55.6 ps, electrical, IR drop, levels, lvs and the function checks; its
+`clocks` failed only on a pending row that it had left empty, now removed. `drc` is open on a
+`tool:` row: 186 markers lie where the slice's SRAMs, which have no layout, would cover them, which
+the project's `make blackbox-drc` confirms for all 186. While that row is open the top is not
+signed off. Flat timing on sign-off's parasitics passes 57 of 58 items: setup and hold in every
+context and every input budget; the dir_axi outputs of `u_slice_nw` need 40.2 ps of hold past the
+slice mean against 40. Figures name their record in the table; `signoff/pending` lists every miss.
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round (variant `eco2`, flow of commit 1aa6bd9) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -52,7 +52,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | fourth |
 | core clock, top | 1176 ps at SS | setup +38.8 ps in both modes | met | fourth |
 | hold, top | 0 ps, every corner and mode | +4.3 ps at FF | met | fourth |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 58.88 ps at `u_axi_master.r_id_q[6]`, 1 of 526 port registers | missed at the top by 0.08 ps (pending) | fourth |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 55.6 ps, clocks 16 of 16 | met | fourth |
 | clock slew, slice | 60 ps at TT | 44.8 ps | met | third |
 | data slew, top | 320 ps | no pin over, the slices' input pins included (the ECO rounds hold them to 320 ps) | met | fourth |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
@@ -72,7 +72,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
 | coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | setup +18.4 ps or more and hold +6.4 ps or more in every slice context, top +38.8 and +4.3 ps; every input budget met; dir_axi of `u_slice_nw` 40.2 ps of hold past the mean against 40 | missed by 0.2 ps (pending) | fourth |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.4 ps or more and hold +6.4 ps or more in every slice context, top +38.6 and +4.3 ps; every input budget met; dir_axi of `u_slice_nw` 40.2 ps of hold past the mean against 40 | missed by 0.2 ps (pending) | fourth |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -146,9 +146,8 @@ and the transition at the slices' inputs (F1, in the ECO rounds).
 
 Open, in the order they will be worked:
 
-- the top's port skew (58.88 ps against 58.8 at one AXI R port register) and the dir_axi hold of
-  `u_slice_nw` in flat timing (40.2 ps against 40, C5): both within a picosecond, both after the third
-  ECO round routed every net again; then the top's sign-off and flat timing once more;
+- the dir_axi hold of `u_slice_nw` in flat timing (40.2 ps against 40, C5), 0.2 ps after the third
+  ECO round; then the top's sign-off and flat timing once more;
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
   kit views have no layout); `make blackbox-drc` stands in for it and passes, and it fails on its
   bad input `tests/cases/blackbox_drc_offrail.txt`;
