@@ -191,6 +191,9 @@ Open, in the order they will be worked:
   slice's views (design plan, section 7.3), but its request-payload figure is up to 28 ps
   pessimistic, and the budget path delays are chosen before the transition repair, whose buffers
   the round then times only by estimate.
+- The top's clock leaf swap names its register in `flow/l2p_top/clock_swaps.txt` by its name in the
+  routed database; a rebuild that routes the tree differently stops that stage (FLW-930) rather
+  than skip it, and the list was chosen from sign-off's report of one run.
 - The top's ECO stage gives the capturing registers of slice outputs extra hold uncertainty, which
   also lands on their scan-in paths, so those take hold buffers that they do not need.
 - The flow's estimates differ from extraction by up to 60 ps at the top's worst endpoints; a layer
