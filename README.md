@@ -22,8 +22,8 @@ folder of the third pass, not a clean checkout): **SIGNOFF PASS l2p_slice**, 28 
 (`runs/l2p_slice_signoff.txt`). Its database is the routed ECO variant of the third pass, built
 stage by stage.
 
-The top was routed on the signed-off slice's views and finished with three routed ECO rounds, which
-now also meet the slices' port budgets (design plan, section 7.3) and hold the slices' input pins to
+The top was routed on the signed-off slice's views and finished with three routed ECO rounds (a
+clean `make` runs the last two, variants `eco` and `eco2`), which now also meet the slices' port budgets (design plan, section 7.3) and hold the slices' input pins to
 320 ps of transition (design review, F1), and a last step that swaps one clock leaf buffer to LVT
 with no routing. Its whole sign-off (variant `swap`) passes every check but `drc`: setup +38.8 ps,
 hold +4.3 ps, port skew 55.6 ps, electrical, IR drop, levels, lvs and the function checks; its
