@@ -40,11 +40,15 @@ set_max_transition 320 [current_design]
 # ---- the slices' port budgets -------------------------------------------------------
 # Slice pins whose budget asks more than the slice's model take the budget
 # while the round decides and repairs (slice_budget.tcl); 10 ps is the SDC's
-# hold uncertainty, 5 ps the margin kept below each budget.
+# hold uncertainty, 5 ps the margin kept below each input budget and 10 ps
+# below each output budget. With 5 ps on the outputs, the third round of the
+# fourth pass left the dir_axi outputs of u_slice_nw 0.2 ps past their
+# budget in flat timing on sign-off's parasitics: the hold buffers that the
+# round adds are timed here by estimate only.
 source $::env(PROJECT)/flow/l2p_top/slice_budget.tcl
 report_budgets "routed"
 set budget_inputs  [apply_input_budgets 5 15]
-set budget_outputs [apply_output_budgets 10 5]
+set budget_outputs [apply_output_budgets 10 10]
 
 # ---- what is left ----------------------------------------------------------------
 proc report_left {label} {
