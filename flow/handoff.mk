@@ -44,20 +44,35 @@ define write_handoff_sdc
 	@grep "^handoff slack" $(HANDOFF_WORK)/$(1)/$(notdir $(5)).log
 endef
 
-handoff_slice_libs = $(call slice_libs,$(1))
-handoff_top_libs   = $(call top_libs,$(1)) $(VIEWS)/l2p_slice_$(1).lib
+# ---- the kit's clock gate, as OpenSTA needs it ----------------------------------------
+# Every session here reads the kit's SEQ Liberty through a run-time copy whose
+# ICG cells keep their CLK to GCLK fall arc without its condition on ENA and
+# SE (flow/lib/icg_liberty.sh): with the condition, OpenSTA leaves every
+# register behind a clock gate untimed in shift mode, where scan_en holds SE
+# at 1, and the shift SDC then read 7 to 19 ps more hold slack than sign-off.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+handoff_icg     = $(patsubst $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_%,$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_%,$(1))
+handoff_kit_slice_libs = $(call handoff_icg,$(call slice_libs,$(1)))
+handoff_kit_top_libs   = $(call handoff_icg,$(call top_libs,$(1)))
+HANDOFF_ICG_LIBS = $(sort $(foreach corner,SS TT FF,$(filter $(HANDOFF_LIBERTY)/%,$(call handoff_kit_top_libs,$(corner)))))
+
+$(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_LIBS)/%.lib flow/lib/icg_liberty.sh
+	flow/lib/icg_liberty.sh $< $@
+
+handoff_slice_libs = $(call handoff_kit_slice_libs,$(1))
+handoff_top_libs   = $(call handoff_kit_top_libs,$(1)) $(VIEWS)/l2p_slice_$(1).lib
 
 $(SLICE_HANDOFF)/l2p_slice.%.sdc: constraints/l2p_slice.%.sdc $(SLICE_BUDGETS) $(SLICE_FINAL_ODB) \
-                                  $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl
+                                  $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl $(HANDOFF_ICG_LIBS)
 	$(call write_handoff_sdc,l2p_slice,$(SLICE_FINAL_ODB),$(VIEWS)/l2p_slice.spef,$<,$@,handoff_slice_libs)
 
 # Budgets version 1, for an integrator who still plans with it
 $(SLICE_HANDOFF)/l2p_slice.func.budgets1.sdc: constraints/l2p_slice.func.sdc $(SLICE_BUDGETS) $(SLICE_FINAL_ODB) \
-                                              $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl
+                                              $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl $(HANDOFF_ICG_LIBS)
 	$(call write_handoff_sdc,l2p_slice,$(SLICE_FINAL_ODB),$(VIEWS)/l2p_slice.spef,$<,$@,handoff_slice_libs,L2P_BUDGETS=1)
 
 $(TOP_HANDOFF)/l2p_top.%.sdc: constraints/l2p_top.%.sdc $(TOP_FINAL_ODB) $(TOP_VIEWS)/l2p_top.lef \
-                              $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl
+                              $(VIEWS)/l2p_slice.lef scripts/handoff_check.tcl $(HANDOFF_ICG_LIBS)
 	$(call write_handoff_sdc,l2p_top,$(TOP_FINAL_ODB),$(TOP_VIEWS)/l2p_top.spef,$<,$@,handoff_top_libs)
 
 # ---- manifests --------------------------------------------------------------------------
@@ -83,13 +98,13 @@ $(TOP_HANDOFF)/manifest.tsv: $(TOP_HANDOFF_FILES)
 # the top reads the slice's hand-off timing models and layout.
 HANDOFF_CHECK_ENV = TECH_LEF=$(HANDOFF_TECH_LEF) LIBS_SS="$(call $(1),SS)" LIBS_TT="$(call $(1),TT)" LIBS_FF="$(call $(1),FF)"
 
-handoff: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+handoff: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv $(HANDOFF_ICG_LIBS)
 	@status=0; \
-	$(call HANDOFF_CHECK_ENV,slice_libs) $(PYTHON_EXE) scripts/handoff_check $(SLICE_HANDOFF) \
+	$(call HANDOFF_CHECK_ENV,handoff_kit_slice_libs) $(PYTHON_EXE) scripts/handoff_check $(SLICE_HANDOFF) \
 	  --threads $(HANDOFF_THREADS) --report $(BUILD)/signoff/l2p_slice/report.json \
 	  $(foreach source,$(SLICE_FINAL_ODB) constraints/l2p_slice.func.sdc constraints/l2p_slice.shift.sdc,--source $(patsubst $(PROJECT)/%,%,$(source))) \
 	  || status=1; \
-	$(call HANDOFF_CHECK_ENV,top_libs) BLOCKS=$(SLICE_HANDOFF) $(PYTHON_EXE) scripts/handoff_check $(TOP_HANDOFF) \
+	$(call HANDOFF_CHECK_ENV,handoff_kit_top_libs) BLOCKS=$(SLICE_HANDOFF) $(PYTHON_EXE) scripts/handoff_check $(TOP_HANDOFF) \
 	  --threads $(HANDOFF_THREADS) --report $(BUILD)/signoff/l2p_top/report.json \
 	  $(foreach source,$(TOP_FINAL_ODB) constraints/l2p_top.func.sdc constraints/l2p_top.shift.sdc \
 	    $(addprefix $(VIEWS)/l2p_slice,.gds .lef _SS.lib _TT.lib _FF.lib),--source $(patsubst $(PROJECT)/%,%,$(source))) \
@@ -105,8 +120,13 @@ define handoff_cases
 	done
 endef
 
-handoff-cases: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
-	$(call handoff_cases,l2p_slice,slice_libs,)
-	$(call handoff_cases,l2p_top,top_libs,$(SLICE_HANDOFF))
+# The Liberty copy must refuse a SEQ Liberty whose clock gates have no such
+# condition, here one that it has already corrected.
+handoff-cases: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv $(HANDOFF_ICG_LIBS)
+	@! flow/lib/icg_liberty.sh $(firstword $(HANDOFF_ICG_LIBS)) $(HANDOFF_WORK)/cases/icg_twice.lib \
+	  || { echo "icg_liberty.sh took a Liberty without the condition"; exit 1; }
+	@echo "icg_liberty.sh refused a Liberty without the condition, as it must"
+	$(call handoff_cases,l2p_slice,handoff_kit_slice_libs,)
+	$(call handoff_cases,l2p_top,handoff_kit_top_libs,$(SLICE_HANDOFF))
 
 .PHONY: handoff handoff-cases
