@@ -190,11 +190,17 @@ delay is therefore counted from one register clock pin (``-reference_pin``),
 the one nearest the mean clock arrival at all three corners. Drivers
 (``BUFx2_ASAP7_75t_R``) and loads are included.
 
-In the shift mode ``scan_en`` holds every clock gate's SE input at 1, and
-OpenSTA then passes no rising edge through the gate, so registers behind
-clock gates are left untimed when the shift SDC is read into OpenSTA.
-Sign-off times them. A chip-level shift analysis in OpenSTA must leave
-``scan_en`` free instead.
+In the shift mode ``scan_en`` holds every clock gate's SE input at 1. The
+kit's SEQ Liberty gives each ICG cell a CLK to GCLK fall arc with the
+condition ``when : "(ENA) + (!ENA * SE)"``, and with it OpenSTA passes no
+clock edge through the gate, so registers behind clock gates are left untimed
+when the shift SDC is read with the kit's Liberty as it stands. Sign-off times
+them. The hand-off read-back therefore reads the SEQ Liberty through a
+run-time copy that drops only that condition (``flow/lib/icg_liberty.sh``,
+one condition in each of the ten ICG cells); a chip-level shift analysis in
+OpenSTA needs the same copy. With it the slice's shift SDC read within
+1.94 ps of sign-off at every corner (fifth pass, ``runs/2026-12-22-fifth-pass.rst``),
+where the stock Liberty read 7 to 19 ps more hold slack.
 
 7.3 Read-back
 -------------

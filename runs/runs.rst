@@ -361,6 +361,26 @@ is named in the last column.
      - open (tool: row)
      - 6,964 (cells)
      - ``2026-12-22-top-rebuild.rst``
+   * - l2p_slice
+     - e19e2da
+     - fifth pass, rebuilt from an empty build folder: whole sign-off (signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-22-fifth-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - fifth pass, first ECO round, global-route parasitics
+     - +98.6
+     - 0
+     - -18.3
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-fifth-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -1,0 +1,91 @@
+==========================================================
+Fifth pass: both levels rebuilt from an empty build folder
+==========================================================
+
+The build folder was empty at the start of this pass, so every stage of both
+levels ran again from the committed files of commit 9713b93 (the top's ECO
+stage from commit 0d7192b, which keeps 10 ps below each slice output budget
+in place of 5). Commands, in this order, each in the background:
+
+- ``make -j2 views-slice synth-top THREADS=10`` (09:48 to 11:25),
+- ``make eco-top THREADS=10`` and ``make signoff-slice THREADS=4`` side by side
+  (from 11:35),
+- ``make signoff-step-reset-xcheck THREADS=2``,
+- the slice's half of ``make handoff`` (``HANDOFF_THREADS=4``), with the
+  Liberty copy of commit f239b67.
+
+1 Stage times
+=============
+
+From ``build/flow/timings.txt``, ``build/backend/timings.txt`` and
+``build/backend_top/timings.txt`` (seconds, finish time UTC):
+
+===============================  =========  ======
+Stage                            Time       Ends
+===============================  =========  ======
+slice synthesis                  40 s       09:49
+slice floorplan, placement       163 s      09:52
+slice clock tree                 107 s      09:54
+slice route (detailed 30.6 min)  2,297 s    10:32
+slice finish                     127 s      10:34
+slice ECO round (route 31.9 min) 2,050 s    11:09
+slice ECO finish                 129 s      11:11
+top synthesis                    29 s       09:53
+top floorplan, placement         386 s      11:43
+top clock tree                   155 s      11:45
+top global route                 627 s      11:56
+top detailed route               4,590 s    13:12
+top finish                       208 s      13:16
+top first ECO round, analysis    110 s      13:19
+top first ECO round, route       4,425 s    14:33
+top first ECO round, finish      246 s      14:37
+top second ECO round, analysis   109 s      14:40
+===============================  =========  ======
+
+The slice's detailed route converged in 5 passes (12,608, 1,437, 958, 17,
+0 violations), 16.5 GB peak at 10 threads; its ECO round's whole detailed
+route (31,622 nets) ended with 0 violations, 18.2 GB peak. The top's detailed
+route took 74 min at 10 threads, 21.6 GB peak, 0 violations.
+
+2 Slice sign-off
+================
+
+``make signoff-slice THREADS=4`` (signoff 1.6d), 21.5 min:
+**SIGNOFF PASS l2p_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults.** Figures: setup +13.6 ps, hold +6.2 ps (the same
+as the fourth pass to 0.1 ps), 24,064 synthesized cells, cell area
+5,424.6 um2, power 38.9 mW. The slice's views for the top were written from
+this database, one corner a session, from the SDC without a driving cell.
+
+3 Top, first ECO round
+======================
+
+The routed top read (extracted, with the slices' budgets applied) setup
+-106.5 ps, hold -108.2 ps and 382 slew violations; the budgets of the
+``req``, ``rsp`` and ``dir_axi`` groups were outside. After repair, on
+global-route parasitics, setup +98.6 ps, hold -18.3 ps and 2 slew
+violations, every budget within (``dir_axi`` -8.1 ps against -40 at
+``u_slice_nw/wt_addr[3]``); 2,302 nets changed and all 43,953 signal nets
+were routed again. The second round was routing at the time of this record;
+the top's sign-off and flat timing of this pass were not run.
+
+4 Own checks
+============
+
+- ``make signoff-step-reset-xcheck``: 36 passed, 0 failed.
+- Hand-off read-back of the slice (``scripts/handoff_check`` on
+  ``build/handoff/l2p_slice`` against the sign-off run of section 2): 34 of 34
+  items pass. With the kit's SEQ Liberty read through
+  ``flow/lib/icg_liberty.sh``, the shift SDC reads setup 6,277.03, 6,503.54
+  and 6,591.84 ps and hold 12.38, 11.46 and 6.23 ps at SS, TT and FF,
+  against sign-off's 6,277.98, 6,501.60, 6,590.56 and 12.23, 10.15, 6.23 ps
+  (largest gap 1.94 ps, tolerance 3 ps). The fourth pass's read-back with the
+  stock Liberty failed these three items by 11.8 to 18.8 ps.
+- ``flow/lib/icg_liberty.sh`` refuses a Liberty whose ICG cells lack the
+  condition (given its own output: "10 ICG cells, 0 conditions dropped",
+  exit 1).
+
+Not run in this pass: the top's sign-off, flat timing, ``check_targets``,
+the scan path check, the routed scan shift simulation, the top's hand-off
+read-back, ``flat-cases``, ``targets-cases``, ``blackbox-drc`` and the
+retry of the top's drc row with signoff 1.6d.

@@ -12,7 +12,14 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
 ## Status
 
-**The slice is signed off; the top is not.** The design is in its fourth pass through layout
+**The slice is signed off; the top is not.** A fifth pass rebuilt both levels from an empty build
+folder (record `runs/2026-12-22-fifth-pass.rst`): the slice reached **SIGNOFF PASS l2p_slice** again
+with signoff 1.6d (29 checks, setup +13.6 ps, hold +6.2 ps, the same figures to 0.1 ps), and its
+hand-off read-back passes 34 of 34 items. The top of the fifth pass had finished its first ECO round
+and was in its second when this was written; its sign-off and flat timing were not run in that pass,
+so the top's figures below are still the fourth pass's.
+
+The design went through its fourth pass through layout
 (record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
 slice. The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10).
@@ -157,9 +164,15 @@ Open, in the order they will be worked:
   by one on a staged build folder, and not `flat-cases` or `targets-cases`;
 - the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
   on DRT-1231, so it routes every net again (C9, not met);
-- `make handoff` builds and reads back both levels' views but fails 5 of 67 items: the shift SDC
-  of both levels reads 7 to 19 ps more slack in OpenSTA than sign-off, which times the registers
-  behind clock gates that OpenSTA leaves untimed with `scan_en` at 1 (`runs/handoff.txt`);
+- `make handoff` of the fourth pass failed 5 of 67 items: the shift SDC of both levels read 7 to
+  19 ps more slack in OpenSTA than sign-off (`runs/handoff.txt`). The cause is a condition on the
+  kit's ICG arc that leaves gated registers untimed with `scan_en` at 1; the read-back now reads
+  the SEQ Liberty through a copy without it (`flow/lib/icg_liberty.sh`), and the slice's read-back
+  passes 34 of 34 (fifth pass). The top's read-back has not been run with it;
+- the top of the fifth pass: its second ECO round, clock leaf swap, sign-off, flat timing and the
+  own checks (the first round's analysis keeps 10 ps below each slice output budget, for the
+  0.2 ps dir_axi miss);
+- the top's `drc` row is to be tried again with signoff 1.6d on the fifth pass's GDS;
 - release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
@@ -206,6 +219,8 @@ Open, in the order they will be worked:
   notes, section 5); no chip floorplan confirms it.
 - The flow's clock scripts of the two levels share the leaf search and the SRAM clock hook-up as
   two copies.
-- OpenSTA passes no rising edge through a clock gate whose SE input is held at 1, so a shift-mode
-  analysis of the hand-off SDC in OpenSTA leaves the gated registers untimed (integration notes,
-  section 7); sign-off times them.
+- With the kit's SEQ Liberty as it stands, OpenSTA passes no clock edge through a clock gate whose
+  SE input is held at 1, so a shift-mode analysis of the hand-off SDC leaves the gated registers
+  untimed; the read-back and a chip-level analysis need the Liberty copy of
+  `flow/lib/icg_liberty.sh` (integration notes, section 7). The flow's own shift-mode repair
+  reads the stock Liberty.
