@@ -66,8 +66,17 @@ The routed top read (extracted, with the slices' budgets applied) setup
 global-route parasitics, setup +98.6 ps, hold -18.3 ps and 2 slew
 violations, every budget within (``dir_axi`` -8.1 ps against -40 at
 ``u_slice_nw/wt_addr[3]``); 2,302 nets changed and all 43,953 signal nets
-were routed again. The second round was routing at the time of this record;
-the top's sign-off and flat timing of this pass were not run.
+were routed again. The second round (179 nets changed, every signal net routed again, 94 min)
+ended at 16:14, the clock leaf swap at 16:23 (its listed register was found).
+
+``make signoff-top THREADS=14`` (signoff 1.6d, views first), 28 min for the
+run: **SIGNOFF OPEN l2p_top (not signed off): 29 passed; open: drc.** Figures:
+setup +34.6 ps, hold +4.1 ps, power 185.71 mW, 43,406 timed endpoints. drc
+is open on its ``tool:`` row only: the same 186 M4.W.3 markers over the
+slice's tag SRAMs, with the note "black boxes with no layout, taken as their
+LEF pins: fakeram_256x64", so signoff 1.6d still does not draw the SRAMs
+nested in the slice's GDS; the row stays. Flat timing of this pass was not
+run.
 
 4 Own checks
 ============
@@ -85,7 +94,7 @@ the top's sign-off and flat timing of this pass were not run.
   condition (given its own output: "10 ICG cells, 0 conditions dropped",
   exit 1).
 
-Not run in this pass: the top's sign-off, flat timing, ``check_targets``,
+Not run in this pass: flat timing, ``check_targets``,
 the scan path check, the routed scan shift simulation, the top's hand-off
 read-back, ``flat-cases``, ``targets-cases``, ``blackbox-drc`` and the
 retry of the top's drc row with signoff 1.6d.

@@ -381,6 +381,16 @@ is named in the last column.
      - \-
      - \-
      - ``2026-12-22-fifth-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - fifth pass, second ECO round and clock leaf swap: whole sign-off (signoff 1.6d)
+     - +34.6
+     - 0
+     - +4.1
+     - \-
+     - open (tool: row)
+     - 7,010.2
+     - ``2026-12-22-fifth-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -15,9 +15,11 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 **The slice is signed off; the top is not.** A fifth pass rebuilt both levels from an empty build
 folder (record `runs/2026-12-22-fifth-pass.rst`): the slice reached **SIGNOFF PASS l2p_slice** again
 with signoff 1.6d (29 checks, setup +13.6 ps, hold +6.2 ps, the same figures to 0.1 ps), and its
-hand-off read-back passes 34 of 34 items. The top of the fifth pass had finished its first ECO round
-and was in its second when this was written; its sign-off and flat timing were not run in that pass,
-so the top's figures below are still the fourth pass's.
+hand-off read-back passes 34 of 34 items. The top of the fifth pass (two ECO rounds and the clock
+leaf swap) gave **SIGNOFF OPEN l2p_top**: 29 checks pass, setup +34.6 ps, hold +4.1 ps, and `drc`
+is open only on its `tool:` row (the same 186 markers; signoff 1.6d still does not draw the SRAMs
+nested in the slice's GDS). Flat timing of the fifth pass was not run, so the flat figures below and
+the top's other figures in the table are still the fourth pass's.
 
 The design went through its fourth pass through layout
 (record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
@@ -169,10 +171,9 @@ Open, in the order they will be worked:
   kit's ICG arc that leaves gated registers untimed with `scan_en` at 1; the read-back now reads
   the SEQ Liberty through a copy without it (`flow/lib/icg_liberty.sh`), and the slice's read-back
   passes 34 of 34 (fifth pass). The top's read-back has not been run with it;
-- the top of the fifth pass: its second ECO round, clock leaf swap, sign-off, flat timing and the
-  own checks (the first round's analysis keeps 10 ps below each slice output budget, for the
-  0.2 ps dir_axi miss);
-- the top's `drc` row is to be tried again with signoff 1.6d on the fifth pass's GDS;
+- whether the 10 ps kept below each slice output budget (was 5) closes the 0.2 ps dir_axi miss:
+  flat timing of the fifth pass will tell;
+- flat timing, check_targets, the scan checks and the top's hand-off read-back on the fifth pass;
 - release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
