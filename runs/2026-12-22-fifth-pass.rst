@@ -75,8 +75,13 @@ setup +34.6 ps, hold +4.1 ps, power 185.71 mW, 43,406 timed endpoints. drc
 is open on its ``tool:`` row only: the same 186 M4.W.3 markers over the
 slice's tag SRAMs, with the note "black boxes with no layout, taken as their
 LEF pins: fakeram_256x64", so signoff 1.6d still does not draw the SRAMs
-nested in the slice's GDS; the row stays. Flat timing of this pass was not
-run.
+nested in the slice's GDS; the row stays.
+
+``make flat-timing THREADS=14`` on sign-off's netlists and SPEF: 58 passed,
+0 failed (``runs/flat_timing.txt``). Setup +18.3 ps or more and hold +6.3 ps
+or more in every slice context, the top +34.6 and +4.1 ps; the dir_axi
+outputs, 0.2 ps short in the fourth pass, are now at -25.9 ps against -40 at
+FF (``u_slice_sw/wt_data[12]``).
 
 4 Own checks
 ============
@@ -94,7 +99,7 @@ run.
   condition (given its own output: "10 ICG cells, 0 conditions dropped",
   exit 1).
 
-Not run in this pass: flat timing, ``check_targets``,
+Not run in this pass: ``check_targets``,
 the scan path check, the routed scan shift simulation, the top's hand-off
 read-back, ``flat-cases``, ``targets-cases``, ``blackbox-drc`` and the
 retry of the top's drc row with signoff 1.6d.

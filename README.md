@@ -18,8 +18,10 @@ with signoff 1.6d (29 checks, setup +13.6 ps, hold +6.2 ps, the same figures to 
 hand-off read-back passes 34 of 34 items. The top of the fifth pass (two ECO rounds and the clock
 leaf swap) gave **SIGNOFF OPEN l2p_top**: 29 checks pass, setup +34.6 ps, hold +4.1 ps, and `drc`
 is open only on its `tool:` row (the same 186 markers; signoff 1.6d still does not draw the SRAMs
-nested in the slice's GDS). Flat timing of the fifth pass was not run, so the flat figures below and
-the top's other figures in the table are still the fourth pass's.
+nested in the slice's GDS). Flat timing of the fifth pass on sign-off's parasitics passes 58 of 58
+items (`runs/flat_timing.txt`): setup +18.3 ps or more and hold +6.3 ps or more in every slice
+context, the top +34.6 and +4.1 ps, every budget met (dir_axi -25.9 ps against -40 at FF). The
+table's other top figures are still the fourth pass's.
 
 The design went through its fourth pass through layout
 (record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
@@ -81,7 +83,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
 | coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
 | mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | setup +18.4 ps or more and hold +6.4 ps or more in every slice context, top +38.6 and +4.3 ps; every input budget met; dir_axi of `u_slice_nw` 40.2 ps of hold past the mean against 40 | missed by 0.2 ps (pending) | fourth |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.3 ps or more and hold +6.3 ps or more in every slice context, top +34.6 and +4.1 ps; every budget met (58 of 58) | met | fifth (`runs/2026-12-22-fifth-pass.rst`) |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -171,8 +173,6 @@ Open, in the order they will be worked:
   kit's ICG arc that leaves gated registers untimed with `scan_en` at 1; the read-back now reads
   the SEQ Liberty through a copy without it (`flow/lib/icg_liberty.sh`), and the slice's read-back
   passes 34 of 34 (fifth pass). The top's read-back has not been run with it;
-- whether the 10 ps kept below each slice output budget (was 5) closes the 0.2 ps dir_axi miss:
-  flat timing of the fifth pass will tell;
 - flat timing, check_targets, the scan checks and the top's hand-off read-back on the fifth pass;
 - release 1.0.
 
