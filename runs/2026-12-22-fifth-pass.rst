@@ -99,7 +99,8 @@ FF (``u_slice_sw/wt_data[12]``).
   condition (given its own output: "10 ICG cells, 0 conditions dropped",
   exit 1).
 
-Not run in this pass: ``check_targets``,
-the scan path check, the routed scan shift simulation, the top's hand-off
-read-back, ``flat-cases``, ``targets-cases``, ``blackbox-drc`` and the
-retry of the top's drc row with signoff 1.6d.
+- ``make check-targets``: 17 passed, 0 failed; ``make check-scan-paths``: the
+  slice 4 passed and top 22 passed, 0 failed in each.
+
+Not run in this pass: the routed scan shift simulation, the top's hand-off
+read-back, ``flat-cases``, ``targets-cases`` and ``blackbox-drc``.
