@@ -103,8 +103,11 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 # model, from the slice's mean clock insertion and input wires that
 # slice_mean.tcl reads off its views at SS and FF.
 # Slew drivers take LVT first, which needs no routing. When anything is left
-# it is repaired, and every signal net is routed again: eco.tcl routes
-# globally, eco_route.tcl in detail in a session of its own. Together they write the fill database of their own
+# it is repaired, and the changed nets are routed again, with the nets whose
+# kept wires would stop the detailed router (flow/lib/split_pins.tcl): eco.tcl
+# routes globally, eco_route.tcl in detail in a session of its own. Should
+# the router stop with DRT-1231 all the same, the round is routed again with
+# every signal net unrouted. Together they write the fill database of their own
 # variant, which the flow then finishes as usual and the views read.
 # $(1) the routed input folder, $(2) the round's folder, $(3) its variant
 define top_eco_round
@@ -126,15 +129,17 @@ define top_eco_round
 	  SLOW_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib" \
 	  FAST_LIBS="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib" \
 	  $(openroad_run) -log $(TOP_LOG)/$(3).log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
-	$(call top_timed,$(3)_route,OUT=$(2) \
-	  $(openroad_run) -log $(TOP_LOG)/$(3)_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null)
+	$(call top_timed,$(3)_route,{ OUT=$(2) \
+	  $(openroad_run) -log $(TOP_LOG)/$(3)_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null || \
+	  { grep -q 'DRT-1231' $(TOP_LOG)/$(3)_route.log && ECO_REROUTE_ALL=1 OUT=$(2) \
+	    $(openroad_run) -log $(TOP_LOG)/$(3)_route_all.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null; }; })
 	@test -f $(2)/6_1_fill.odb || { echo "the top ECO wrote no fill database"; exit 1; }
 	$(call top_timed,$(3)_final,$(call top_backend_orfs,$(3),do-6_final.sdc do-6_report do-gds))
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(2)/6_final.def $(TOP_LOG)/l2p_top_$(3).png \
 	  $(KIT_LEFS) $(SLICE_VIEWS)/l2p_slice.lef
 endef
 
-TOP_ECO_INPUTS = $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl $(TOP_FLOW_TCL)/slice_budget.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl $(TOP_FLOW_TCL)/slice_budget.tcl flow/lib/split_pins.tcl \
                  $(TOP_FLOW_TCL)/slice_mean.tcl flow/lib/extract.tcl $(SLICE_VIEWS)/l2p_slice.lef \
                  constraints/l2p_slice.budgets.tcl
 

@@ -159,33 +159,21 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# ---- wires of every signal net --------------------------------------------------------------
-# Routing only the changed nets stopped the router three times with DRT-1231:
-# in its later passes it rips up untouched nets, whose pins got no access
-# points in an incremental run, and the error ends the session. Every signal
-# net is therefore routed again from its global route, which costs one
-# detailed route and keeps the guides of the unchanged nets.
+# ---- wires to route again -------------------------------------------------------------------
+# Every signal net by default, the changed nets alone with ECO_KEEP_WIRES=1
+# (flow/lib/eco_wires.tcl gives the reason for the default).
 set after [net_pins $block]
-set changed 0
+set changed [dict create]
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  incr changed
+  dict set changed $name 1
 }
-puts "eco.tcl: $changed nets changed"
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "eco.tcl: $unrouted nets to route again"
+source $::env(PROJECT)/flow/lib/eco_wires.tcl
+eco_unroute $block $changed
 
 global_route -end_incremental
 
-# ---- detailed route of the changed nets ----------------------------------------------------
+# ---- detailed route --------------------------------------------------------------------
 detailed_route -output_drc $::env(OUT)/eco_route_drc.rpt -verbose 1
 
 # ---- fill and supplies ----------------------------------------------------------------------

@@ -146,25 +146,17 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# ---- wires of every signal net --------------------------------------------------------------
-# Routing only the changed nets stopped the detailed router with DRT-1231 on a
-# pin of an untouched net that it ripped up in a later pass, as in the slice's
-# round, so every signal net is routed again from its global route.
+# ---- wires to route again -------------------------------------------------------------------
+# Every signal net by default, the changed nets alone with ECO_KEEP_WIRES=1
+# (flow/lib/eco_wires.tcl gives the reason for the default).
 set after [net_pins $block]
-set changed 0
+set changed [dict create]
 dict for {name terms} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  incr changed
+  dict set changed $name 1
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "eco.tcl: $changed nets changed, $unrouted nets to route again"
+source $::env(PROJECT)/flow/lib/eco_wires.tcl
+eco_unroute $block $changed
 
 global_route -end_incremental
 
