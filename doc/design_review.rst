@@ -389,11 +389,23 @@ the rebuilt design, a cover is marked open.
      - Clock leaf splitting and the response branch's threshold swap move
        into the tree stage, and an ECO round legalizes only the cells that
        repair added or resized.
-     - Slice flow run. Not met after three attempts (changed nets alone,
-       new cells padded, the stuck pins' nets added), each stopped by
-       DRT-1231 on a scan pin of an untouched net. The round now routes
-       every signal net again from its guides (51 minutes of detailed
-       routing at 10 threads) and closes hold
+     - Slice flow run. Not met after four attempts. The first three
+       (changed nets alone, new cells padded, the stuck pins' nets added)
+       each stopped on DRT-1231 on a scan pin of an untouched net. The
+       fourth found the cause: where a routing window's edge runs through a
+       pin, the routed database keeps a wire point inside the pin that is
+       no access point of it (44 pins on 42 nets of the routed slice, all
+       on gcell lines), and a later route whose window starts at that edge
+       stops there. ``flow/lib/split_pins.tcl`` lists those nets, and
+       with them unrouted the slice's route of the changed nets passed the
+       pass where it had stopped. Keeping the other wires did not make a
+       round cheaper: every pass visits every routing window and marks the
+       kept wires, so a slice pass took as much processor time as a whole
+       route's, and the top's first pass had covered 40% of its windows in
+       15.1 minutes, where a whole route's first pass took 16.5 for all of
+       them. The round
+       routes every signal net again by default (``ECO_KEEP_WIRES=1``
+       keeps the unchanged wires); sixth pass, run record of that day
 
 5 Findings on the fourth pass
 =============================

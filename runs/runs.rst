@@ -391,6 +391,36 @@ is named in the last column.
      - open (tool: row)
      - 7,010.2
      - ``2026-12-22-fifth-pass.rst``
+   * - l2p_slice
+     - e19e2da
+     - sixth pass, rebuilt from an empty build folder, ECO round: whole sign-off (signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-22-sixth-pass.rst``
+   * - l2p_slice
+     - e19e2da
+     - sixth pass, probe: ECO route of the changed nets and the split pins' nets (4 threads), third pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,276
+     - \-
+     - ``2026-12-22-sixth-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - sixth pass, first ECO round, global-route parasitics (the fifth pass's figures)
+     - +98.6
+     - 0
+     - -18.3
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-sixth-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

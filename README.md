@@ -12,38 +12,29 @@ slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
 ## Status
 
-**The slice is signed off; the top is not.** A fifth pass rebuilt both levels from an empty build
-folder (record `runs/2026-12-22-fifth-pass.rst`): the slice reached **SIGNOFF PASS l2p_slice** again
-with signoff 1.6d (29 checks, setup +13.6 ps, hold +6.2 ps, the same figures to 0.1 ps), and its
-hand-off read-back passes 34 of 34 items. The top of the fifth pass (two ECO rounds and the clock
-leaf swap) gave **SIGNOFF OPEN l2p_top**: 29 checks pass, setup +34.6 ps, hold +4.1 ps, and `drc`
-is open only on its `tool:` row (the same 186 markers; signoff 1.6d still does not draw the SRAMs
-nested in the slice's GDS). Flat timing of the fifth pass on sign-off's parasitics passes 58 of 58
-items (`runs/flat_timing.txt`): setup +18.3 ps or more and hold +6.3 ps or more in every slice
-context, the top +34.6 and +4.1 ps, every budget met (dir_axi -25.9 ps against -40 at FF). The
-table's other top figures are still the fourth pass's.
+**The slice is signed off; the top is not.** The latest whole run of both levels is the fifth pass
+(record `runs/2026-12-22-fifth-pass.rst`, flow of commit 9713b93 with the top ECO stage of 0d7192b): **SIGNOFF PASS l2p_slice**
+(signoff 1.6d, 29 checks, setup +13.6 ps, hold +6.2 ps) and **SIGNOFF OPEN l2p_top** (29 checks
+pass, setup +34.6 ps, hold +4.1 ps; `drc` open only on its `tool:` row, 186 markers where the
+slice's SRAMs, which have no layout, would cover them). Flat timing of the fifth pass passes 58 of
+58 items (`runs/flat_timing.txt`): setup +18.3 ps or more and hold +6.3 ps or more in every slice
+context, the top +34.6 and +4.1 ps, every budget met (dir_axi -25.9 ps against -40 at FF).
 
-The design went through its fourth pass through layout
-(record `runs/2026-12-22-top-rebuild.rst`), which lays the top out on the views of the signed-off
-slice. The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
-(commit e19e2da, design plan, section 10).
+A sixth pass (record `runs/2026-12-22-sixth-pass.rst`, flow of commit cff2890) rebuilt the slice
+from an empty build folder and gave **SIGNOFF PASS l2p_slice** again with the same figures to the
+last digit (`runs/l2p_slice_signoff.txt`); the reset X check passes 36 of 36. Its top reached the
+first ECO round with the fifth pass's figures to 0.1 ps, and did not reach sign-off within the
+session. The pass found why an ECO round that routes only its changed nets stops the detailed
+router (DRT-1231, design review C9): wire points that an earlier route left inside pins at the
+edges of its routing windows. `flow/lib/split_pins.tcl` finds them, and with their nets unrouted
+the slice's round passed the pass where it had stopped; but such a route was not cheaper than a
+whole one, so the rounds still route every net again by default.
 
-The slice's whole sign-off ran again as the first step of `make signoff THREADS=8` (on the build
-folder of the third pass, not a clean checkout): **SIGNOFF PASS l2p_slice**, 28 checks
-(`runs/l2p_slice_signoff.txt`). Its database is the routed ECO variant of the third pass, built
-stage by stage.
-
-The top was routed on the signed-off slice's views and finished with three routed ECO rounds (a
-clean `make` runs the last two, variants `eco` and `eco2`), which now also meet the slices' port budgets (design plan, section 7.3) and hold the slices' input pins to
-320 ps of transition (design review, F1), and a last step that swaps one clock leaf buffer to LVT
-with no routing. Its whole sign-off (variant `swap`) passes every check but `drc`: setup +38.8 ps,
-hold +4.3 ps, port skew 55.6 ps, electrical, IR drop, levels, lvs and the function checks; its
-`clocks` failed only on a pending row that it had left empty, now removed. `drc` is open on a
-`tool:` row: 186 markers lie where the slice's SRAMs, which have no layout, would cover them, which
-the project's `make blackbox-drc` confirms for all 186. While that row is open the top is not
-signed off. Flat timing on sign-off's parasitics passes 57 of 58 items: setup and hold in every
-context and every input budget; the dir_axi outputs of `u_slice_nw` need 40.2 ps of hold past the
-slice mean against 40. Figures name their record in the table; `signoff/pending` lists every miss.
+The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
+(commit e19e2da, design plan, section 10). The top's table figures below that name "fourth" come
+from the fourth pass (record `runs/2026-12-22-top-rebuild.rst`); the fifth pass reproduced its
+slice and closed its one flat-timing miss, and its sign-off report's other top figures were not
+copied into this table.
 
 ## Targets and measured results
 
@@ -137,9 +128,10 @@ top (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), and t
 own scripts: the stand-in for the top's drc over the slices' SRAMs and its bad input, flat timing and
 its bad inputs, the target checks, the scan path check, the scan shift
 simulation of both routed levels and the four-state reset simulation. From a clean checkout it
-takes about ten hours at 8 to 11 threads. In the fourth pass the top's detailed route took
-72 min at 11 threads and each of its ECO rounds about 80 min (every net routed again), the
-slice's whole sign-off 15 min at 8 threads and the top's 28 min at 12. `make handoff` gathers the hand-off views and reads each one
+takes about eight hours at 10 threads: in the fifth pass the layout of both levels took about
+6.5 h (the top's detailed route 76.5 min and its two ECO rounds 74 and 94 min of routing, every
+net routed again), the slice's whole sign-off 21.5 min at 4 threads and the top's 28 min at 14.
+The ECO rounds take `ECO_KEEP_WIRES=1` to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views and reads each one
 back (integration notes, section 7).
 
 ## Open items
@@ -157,23 +149,22 @@ and the transition at the slices' inputs (F1, in the ECO rounds).
 
 Open, in the order they will be worked:
 
-- the dir_axi hold of `u_slice_nw` in flat timing (40.2 ps against 40, C5), 0.2 ps after the third
-  ECO round; then the top's sign-off and flat timing once more;
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
-  kit views have no layout); `make blackbox-drc` stands in for it and passes, and it fails on its
-  bad input `tests/cases/blackbox_drc_offrail.txt`;
+  kit views have no layout); retried with signoff 1.6d in the fifth pass with the same markers.
+  `make blackbox-drc` stands in for it and passes, and it fails on its bad input
+  `tests/cases/blackbox_drc_offrail.txt`;
+- one `make signoff` from a clean checkout as one invocation: about 6.5 h of layout at 10 threads
+  (fifth pass) plus the sign-off runs, more than one session; the passes so far ran its steps as
+  separate make targets;
+- the ECO rounds are not incremental (C9): a route of the changed nets alone now passes where it
+  stopped, once the nets that `flow/lib/split_pins.tcl` lists are unrouted too, but each pass of
+  the detailed router costs as much as a whole route's, so the rounds route every net again
+  (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass, section 3);
 - the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
   rounds do (F1);
-- one `make signoff` from a clean checkout (about ten hours of layout); this pass ran its steps one
-  by one on a staged build folder, and not `flat-cases` or `targets-cases`;
-- the slice's ECO round is not incremental: three attempts to route only the changed nets stopped
-  on DRT-1231, so it routes every net again (C9, not met);
-- `make handoff` of the fourth pass failed 5 of 67 items: the shift SDC of both levels read 7 to
-  19 ps more slack in OpenSTA than sign-off (`runs/handoff.txt`). The cause is a condition on the
-  kit's ICG arc that leaves gated registers untimed with `scan_en` at 1; the read-back now reads
-  the SEQ Liberty through a copy without it (`flow/lib/icg_liberty.sh`), and the slice's read-back
-  passes 34 of 34 (fifth pass). The top's read-back has not been run with it;
-- flat timing, check_targets, the scan checks and the top's hand-off read-back on the fifth pass;
+- on the fifth pass: the top's hand-off read-back with the ICG Liberty copy, the routed scan shift
+  simulation, `flat-cases`, `targets-cases` and `blackbox-drc` were not run; the slice's
+  read-back passes 34 of 34;
 - release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
@@ -192,9 +183,11 @@ Open, in the order they will be worked:
   no bus errors (`doc/protocol_models.rst`).
 - The kit's fakeram models OR a write into the old word. `signoff` corrects them; the project's own
   scratch tests used corrected copies.
-- Routing only an ECO's changed nets stops the detailed router with DRT-1231 on a pin of a net
-  that it rips up in a later pass (three times at the slice, once at the top), which ends the
-  session. Both ECO stages route every signal net again, which costs a whole detailed route.
+- Both ECO stages route every signal net again, which costs a whole detailed route (33 to 37 min
+  at the slice, 74 to 94 min at the top, at 10 threads). Routing the changed nets alone stopped
+  the router with DRT-1231 until the nets with wire points inside pins were unrouted as well
+  (`flow/lib/split_pins.tcl`); with them, the slice's route passed that pass in the sixth pass's
+  probe, but it was not cheaper, and it has not been carried through to a signed-off database.
 - The slice's tree stage still builds the two clock faults that its ECO round corrects (the early
   input places and two tag SRAMs on one leaf); `make signoff` depends on the round for them.
 - The slice's signed-off ECO variant was made by the make rule's commands run by hand at 4
