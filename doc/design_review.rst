@@ -397,11 +397,12 @@ the rebuilt design, a cover is marked open.
        no access point of it (44 pins on 42 nets of the routed slice, all
        on gcell lines), and a later route whose window starts at that edge
        stops there. ``flow/lib/split_pins.tcl`` lists those nets, and
-       with them unrouted the slice's route of the changed nets passed the
-       pass where it had stopped. Keeping the other wires did not make a
-       round cheaper: every pass visits every routing window and marks the
-       kept wires, so a slice pass took as much processor time as a whole
-       route's, and the top's first pass had covered 40% of its windows in
+       with them unrouted the slice's route of the changed nets ran to 0
+       violations with no stop (setup +10.1 ps, hold +7.0 ps by the flow's
+       timer). Keeping the other wires did not make a round cheaper: every
+       pass visits every routing window and marks the kept wires, so the
+       slice's route took the same 5.8 h of processor time as a whole
+       route, and the top's first pass had covered 40% of its windows in
        15.1 minutes, where a whole route's first pass took 16.5 for all of
        them. The round
        routes every signal net again by default (``ECO_KEEP_WIRES=1``

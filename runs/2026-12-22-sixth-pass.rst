@@ -78,7 +78,9 @@ pass with
 
 the pin on which the first of the earlier attempts had stopped (closure
 record of 2026-12-21, section 6). The detailed router is deterministic here,
-so the stop repeats.
+so the stop repeats. (A first launch of this copy was stopped by hand after
+30 minutes, when its log, which the router writes in blocks, seemed to stand
+still; it was started again unchanged.)
 
 3.2 The cause
 -------------
@@ -116,15 +118,24 @@ Pass        whole route (section 1)    changed nets alone          changed nets 
 first       12,850; 1.56 h, 9.7 min    2,189; 1.33 h, 20.2 min     2,409; 2.14 h, 32.6 min
 second      1,471; 2.07 h, 12.9 min    1,290; 1.35 h, 20.5 min     1,325; 2.13 h, 32.4 min
 third       882; 1.44 h, 9.1 min       stopped, DRT-1231           1,276; 0.85 h, 13.0 min
-fourth      9; 0.66 h, 4.4 min                                     (see below)
-last        0; 0.09 h, 0.6 min
+fourth      9; 0.66 h, 4.4 min                                     9; 0.58 h, 9.0 min
+last        0; 0.09 h, 0.6 min                                     0; 0.09 h, 1.4 min
+all         5.8 h, 36.7 min                                        5.8 h, 92.7 min
 ==========  =========================  =========================  ================
 
 Each cell gives the violations after the pass, its processor time and its
 elapsed time. The third column's passes shared the machine with the top's
-detailed route and the first copy, which lengthens their processor time.
+detailed route and first ECO round (14 to 18 threads in all), which lengthens
+their processor time.
 
-So keeping the unchanged wires did not make the route cheaper. Each pass of
+The second copy ended with 0 violations and no stop. Timed by the same
+OpenSTA script on extracted parasitics (SS setup, FF hold, the slice's func
+SDC), the round of section 1 reads setup +13.6 ps and hold +6.2 ps, the
+figures of sign-off's ``slack``, and the second copy setup +10.1 ps and hold
++7.0 ps, with no slew or load violation in either.
+
+So keeping the unchanged wires did not make the route cheaper: the same
+5.8 h of processor time as the whole route. Each pass of
 the detailed router visits every routing window of the die, whatever changed,
 and in each it marks every kept wire in its cost grid (a stack sample of the
 first copy found every worker thread in ``initMazeCost_connFig`` and

@@ -27,8 +27,8 @@ first ECO round with the fifth pass's figures to 0.1 ps, and did not reach sign-
 session. The pass found why an ECO round that routes only its changed nets stops the detailed
 router (DRT-1231, design review C9): wire points that an earlier route left inside pins at the
 edges of its routing windows. `flow/lib/split_pins.tcl` finds them, and with their nets unrouted
-the slice's round passed the pass where it had stopped; but such a route was not cheaper than a
-whole one, so the rounds still route every net again by default.
+the slice's route of its changed nets ran to 0 violations with no stop; but it took as much
+processor time as a whole route, so the rounds still route every net again by default.
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10). The top's table figures below that name "fourth" come
@@ -186,8 +186,9 @@ Open, in the order they will be worked:
 - Both ECO stages route every signal net again, which costs a whole detailed route (33 to 37 min
   at the slice, 74 to 94 min at the top, at 10 threads). Routing the changed nets alone stopped
   the router with DRT-1231 until the nets with wire points inside pins were unrouted as well
-  (`flow/lib/split_pins.tcl`); with them, the slice's route passed that pass in the sixth pass's
-  probe, but it was not cheaper, and it has not been carried through to a signed-off database.
+  (`flow/lib/split_pins.tcl`); with them, the slice's route in the sixth pass's probe ran to 0
+  violations (setup +10.1 ps, hold +7.0 ps by the flow's timer) but took the same 5.8 h of
+  processor time as a whole route, and it has not been carried through to sign-off.
 - The slice's tree stage still builds the two clock faults that its ECO round corrects (the early
   input places and two tag SRAMs on one leaf); `make signoff` depends on the round for them.
 - The slice's signed-off ECO variant was made by the make rule's commands run by hand at 4
