@@ -63,7 +63,9 @@ the last digit that the report gives.
 ``make signoff-step-reset-xcheck THREADS=1``: 36 passed, 0 failed. The
 slice's half of ``make scan-shift-routed`` (``scripts/scan_shift_sim`` on the
 slice's ECO database and its chain list, Verilator): 4 passed, 0 failed
-(1,858, 1,858, 1,858 and 1,857 flops).
+(1,858, 1,858, 1,858 and 1,857 flops). The slice's half of ``make
+check-scan-paths`` (``scripts/check_scan_paths`` on the same database): 4
+passed, 0 failed.
 
 3 ECO routing of the changed nets (design review, C9)
 =====================================================
@@ -182,6 +184,6 @@ violations on global-route parasitics.
 
 The top's second ECO round, clock leaf swap, sign-off, views and hand-off
 read-back, flat timing and its bad inputs, check_targets and its bad inputs,
-the scan path check, ``blackbox-drc`` and the top's half of the routed scan
-shift simulation were not run: the top's layout did not reach them within
+the top's halves of the scan path check and the routed scan shift
+simulation, and ``blackbox-drc`` were not run: the top's layout did not reach them within
 the session. No ``make signoff`` ran as one invocation.
