@@ -179,7 +179,13 @@ after repair (``dir_axi`` -8.1 ps against -40 at ``u_slice_nw/wt_addr[3]``
 on global-route parasitics), setup +98.6 ps, hold -18.3 ps and 2 slew
 violations on global-route parasitics.
 
-5 Not run in this pass
+5 CI trial
+==========
+
+``.ci/run`` on a fresh clone of commit b6f2f91 with an empty HOME (23:10 to
+23:34 UTC, beside the top's ECO route): 9 passed, 0 failed, 23.9 min.
+
+6 Not run in this pass
 ======================
 
 The top's second ECO round, clock leaf swap, sign-off, views and hand-off

@@ -189,6 +189,9 @@ Open, in the order they will be worked:
   (`flow/lib/split_pins.tcl`); with them, the slice's route in the sixth pass's probe ran to 0
   violations (setup +10.1 ps, hold +7.0 ps by the flow's timer) but took the same 5.8 h of
   processor time as a whole route, and it has not been carried through to sign-off.
+- `flow/lib/split_pins.tcl` has no bad-input case in `tests/cases/`, since it needs a routed
+  database, which CI does not build; its list was compared with a separately written probe on one
+  routed slice (44 pins on 42 nets in both) and held the pin of the reproduced DRT-1231 stop.
 - The slice's tree stage still builds the two clock faults that its ECO round corrects (the early
   input places and two tag SRAMs on one leaf); `make signoff` depends on the round for them.
 - The slice's signed-off ECO variant was made by the make rule's commands run by hand at 4
