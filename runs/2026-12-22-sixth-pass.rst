@@ -174,10 +174,16 @@ minutes on either level.
 
 The round read the routed top at 10 threads as in the fifth pass and gave the
 fifth pass's figures to 0.1 ps: setup -106.5 ps, hold -108.2 ps and 378 slew
-violations after the threshold swaps (3 drivers), every slice budget within
-after repair (``dir_axi`` -8.1 ps against -40 at ``u_slice_nw/wt_addr[3]``
-on global-route parasitics), setup +98.6 ps, hold -18.3 ps and 2 slew
-violations on global-route parasitics.
+violations after the threshold swaps (3 drivers); after repair every slice
+budget within (``dir_axi`` -30.1 ps against -40 at
+``u_slice_se/dir_req_segment[19]``); and on global-route parasitics after the
+edits setup +98.6 ps, hold -18.3 ps, 2 slew violations and every budget
+within (``dir_axi`` -8.1 ps against -40 at ``u_slice_nw/wt_addr[3]``).
+
+Its detailed route with every signal net unrouted (43,953 nets, from 22:56)
+had finished two passes (13,144 and 1,342 violations) by 23:48, and was still
+running when the pass ended; the round's result, its second round and its
+sign-off are left to the next pass.
 
 5 CI trial
 ==========
