@@ -13,7 +13,7 @@ whether such a route is cheaper. Commands, each in the background:
 - ``make eco-top THREADS=10`` and ``make signoff-slice THREADS=4`` side by
   side (from 20:05),
 - ``make signoff-step-reset-xcheck THREADS=1``,
-- the ECO probes of section 3, at 2 to 4 threads, by hand in a scratch folder
+- the ECO probes of section 3, at 2 to 4 threads, outside make in a scratch folder
   outside the repository, on copies of the slice's routed database and the
   slice round's own inputs.
 
@@ -83,7 +83,7 @@ pass with
 
 the pin on which the first of the earlier attempts had stopped (closure
 record of 2026-12-21, section 6). The detailed router is deterministic here,
-so the stop repeats. (A first launch of this copy was stopped by hand after
+so the stop repeats. (A first launch of this copy was stopped after
 30 minutes, when its log, which the router writes in blocks, seemed to stand
 still; it was started again unchanged.)
 
