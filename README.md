@@ -162,9 +162,10 @@ Open, in the order they will be worked:
   (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass, section 3);
 - the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
   rounds do (F1);
-- on the fifth pass: the top's hand-off read-back with the ICG Liberty copy, the routed scan shift
-  simulation, `flat-cases`, `targets-cases` and `blackbox-drc` were not run; the slice's
-  read-back passes 34 of 34;
+- on the fifth pass: the top's hand-off read-back with the ICG Liberty copy, the top's routed scan
+  shift simulation, `flat-cases`, `targets-cases` and `blackbox-drc` were not run; the slice's
+  read-back passes 34 of 34, and the sixth pass's identical slice passes its routed scan shift
+  simulation (4 of 4) and scan path check (4 of 4);
 - release 1.0.
 
 `signoff/pending` lists every miss that is known, with its figure.
