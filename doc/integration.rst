@@ -262,21 +262,25 @@ since the kit's SRAM views carry no power of their own.
 Flat timing (``scripts/flat_timing``) reads sign-off's netlists and
 extracted SPEF of both levels, with each slice copy in its placed context,
 and times them one corner and mode a session. The table gives the worst
-slack in picoseconds from the fourth pass: the signed-off slice and the
-top's third ECO round with its clock leaf swap (``runs/flat_timing.txt``, record
-``runs/2026-12-22-top-rebuild.rst``). No release run exists.
+slack in picoseconds from the seventh pass: the signed-off slice and the
+top's second ECO round with its clock leaf swap (``runs/flat_timing.txt``,
+record ``runs/2026-12-23-seventh-pass.rst``; the fifth pass gave the same
+lines). No release run exists.
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top
 =====  ======  ==========  ==========  ==========  ==========  ==========
-func   SS      +18.4       +19.2       +18.8       +19.0       +38.6
-func   FF      hold +6.4   hold +6.9   hold +6.7   hold +6.9   hold +4.3
-shift  SS      +6,516      +6,492      +6,370      +6,317      +940
-shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +4.6
+func   SS      +18.3       +19.2       +18.8       +18.9       +34.6
+func   FF      hold +6.3   hold +6.9   hold +6.7   hold +6.9   hold +4.1
+shift  SS      +6,518      +6,488      +6,366      +6,366      +940
+shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +4.1
 =====  ======  ==========  ==========  ==========  ==========  ==========
 
-Against the version-2 budgets every input group is met in every context
-(closest: ``dir_fill`` 615.2 ps against 616 and ``ctl_in`` 456.8 against
-460 at ``u_slice_se``), and so is every output group but one: the dir_axi
-outputs of ``u_slice_nw`` need 40.2 ps of hold past the slice mean against
-40 (``wt_addr[11]``).
+Against the version-2 budgets every input and output group is met in every
+context. Closest inputs at SS: ``dir_fill`` 603.4 ps against 616
+(``u_slice_sw/fill_data[67]``), ``ctl_in`` 450.7 against 460
+(``u_slice_sw/inval_ns[1]``), ``req`` 555.2 against 575 and ``req_valid``
+331.3 against 351 (both ``u_slice_se``). Closest outputs, as hold past the
+slice mean at FF: ``dir_axi`` -25.9 ps against -40
+(``u_slice_sw/wt_data[12]``), ``rsp`` -37.8 against -48 and ``ctl_out``
+-29.6 against -51.

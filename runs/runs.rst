@@ -421,6 +421,46 @@ is named in the last column.
      - \-
      - \-
      - ``2026-12-22-sixth-pass.rst``
+   * - l2p_slice
+     - e19e2da
+     - seventh pass, the sixth pass's ECO round: whole sign-off again (signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-23-seventh-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - seventh pass, second ECO round, global-route parasitics
+     - +98.9
+     - 0
+     - -18.3
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-seventh-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - seventh pass, second ECO round and clock leaf swap: whole sign-off (signoff 1.6d)
+     - +34.6
+     - 0
+     - +4.1
+     - \-
+     - open (tool: row)
+     - 7,010.2
+     - ``2026-12-23-seventh-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - seventh pass, probe: views with the input transition limit, repair in the tree stage, global route (4 threads, estimate)
+     - +38.6
+     - \-
+     - +12.0
+     - 0
+     - \-
+     - \-
+     - ``2026-12-23-seventh-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -8,38 +8,38 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the fourth pass (third ECO round and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the seventh pass (second ECO round and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
-**The slice is signed off; the top is not.** The latest whole run of both levels is the fifth pass
-(record `runs/2026-12-22-fifth-pass.rst`, flow of commit 9713b93 with the top ECO stage of 0d7192b): **SIGNOFF PASS l2p_slice**
-(signoff 1.6d, 29 checks, setup +13.6 ps, hold +6.2 ps) and **SIGNOFF OPEN l2p_top** (29 checks
-pass, setup +34.6 ps, hold +4.1 ps; `drc` open only on its `tool:` row, 186 markers where the
-slice's SRAMs, which have no layout, would cover them). Flat timing of the fifth pass passes 58 of
-58 items (`runs/flat_timing.txt`): setup +18.3 ps or more and hold +6.3 ps or more in every slice
-context, the top +34.6 and +4.1 ps, every budget met (dir_axi -25.9 ps against -40 at FF).
+**The slice is signed off; the top is not, on one `tool:` row of sign-off's `drc` alone.** The
+latest whole run of both levels is the seventh pass (record `runs/2026-12-23-seventh-pass.rst`,
+flow of commit ad8a768, the slice's layout and views as the sixth pass built them with the flow of
+commit cff2890): **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps,
+`runs/l2p_slice_signoff.txt`) and **SIGNOFF OPEN l2p_top** (28 checks pass, setup +34.6 ps, hold
++4.1 ps; `drc` open only on its `tool:` row, 186 markers where the slice's SRAMs, which have no
+layout, would cover them; `runs/l2p_top_signoff.txt`). In the same pass every own script of
+`make signoff` passes: the stand-in for that drc row and its bad input, flat timing (58 of 58,
+`runs/flat_timing.txt`) and its bad inputs, the target checks (17 of 17) and their bad inputs, the
+scan path check and the routed scan shift simulation of both levels (4 of 4 and 22 of 22), and
+the four-state reset simulation (36 of 36). `make handoff` reads back every view of both levels
+(34 of 34 and 31 of 31, `runs/handoff.txt`), and each damaged view of `tests/cases/` fails its
+read-back. The steps ran as separate make targets over two sessions, not as one `make signoff`.
 
-A sixth pass (record `runs/2026-12-22-sixth-pass.rst`, flow of commit cff2890) rebuilt the slice
-from an empty build folder and gave **SIGNOFF PASS l2p_slice** again with the same figures to the
-last digit (`runs/l2p_slice_signoff.txt`); the reset X check passes 36 of 36. Its top reached the
-first ECO round with the fifth pass's figures to 0.1 ps, and did not reach sign-off within the
-session. The pass found why an ECO round that routes only its changed nets stops the detailed
-router (DRT-1231, design review C9): wire points that an earlier route left inside pins at the
-edges of its routing windows. `flow/lib/split_pins.tcl` finds them, and with their nets unrouted
-the slice's route of its changed nets ran to 0 violations with no stop; but it took as much
-processor time as a whole route, so the rounds still route every net again by default.
+After that pass the flow gives the views' input pins the kit's 320 ps transition limit and
+repairs the top to it in its tree stage (design review F1); judged at the top's global route only
+(record, section 5), so no figure of this README comes from that flow yet.
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
-(commit e19e2da, design plan, section 10). The top's table figures below that name "fourth" come
-from the fourth pass (record `runs/2026-12-22-top-rebuild.rst`); the fifth pass reproduced its
-slice and closed its one flat-timing miss, and its sign-off report's other top figures were not
-copied into this table.
+(commit e19e2da, design plan, section 10).
 
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "seventh" is `runs/2026-12-23-seventh-pass.rst`: the slice's whole sign-off
+of its ECO variant and the top's second ECO round with the clock leaf swap (variant `swap`) with
+its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`
+(flow of commit ad8a768). "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -50,31 +50,31 @@ SRAMs rest on their typical-only model, so they are estimates.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | fourth |
-| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | fourth |
-| core clock, top | 1176 ps at SS | setup +38.8 ps in both modes | met | fourth |
-| hold, top | 0 ps, every corner and mode | +4.3 ps at FF | met | fourth |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 55.6 ps, clocks 16 of 16 | met | fourth |
-| clock slew, slice | 60 ps at TT | 44.8 ps | met | third |
-| data slew, top | 320 ps | no pin over, the slices' input pins included (the ECO rounds hold them to 320 ps) | met | fourth |
+| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | seventh |
+| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | seventh |
+| core clock, top | 1176 ps at SS | setup +34.6 ps, the worse of both modes | met | seventh |
+| hold, top | 0 ps, every corner and mode | +4.1 ps at FF | met | seventh |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 55.9 ps, clocks 16 of 16 | met | seventh |
+| clock slew, slice | 60 ps at TT | 44.8 ps (top 51.0 ps) | met | seventh |
+| data slew, top | 320 ps | no pin over (worst 265.4 ps); the slices' input pins too, by sign-off's `electrical` with the views' input limit (record, section 5) | met | seventh |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench |
-| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 132,635 placed (within 10% of the plan) | met against the plan | fourth |
+| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 132,635 placed (within 10% of the plan) | met against the plan | seventh |
 | SRAM macros | 37 | 37 | met | third |
 | slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | third |
 | top outline | at most 116,450 um2 | 116,440 um2 | met | third |
 | channels between slices | at most 10 um, plain | 7.97 um, no cells | met | third |
 | SLVT share | at most 25% per level | 0% at both levels | met | third |
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
-| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% | met | fourth |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | fourth |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | fourth |
-| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | fourth |
-| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | fourth |
-| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | mutants |
-| flat timing, four contexts | no negative slack after one rebudget | setup +18.3 ps or more and hold +6.3 ps or more in every slice context, top +34.6 and +4.1 ps; every budget met (58 of 58) | met | fifth (`runs/2026-12-22-fifth-pass.rst`) |
+| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | seventh |
+| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | seventh |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | seventh |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | seventh |
+| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | seventh |
+| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | seventh (sign-off `mutants`) |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.3 ps or more and hold +6.3 ps or more in every slice context, top +34.6 and +4.1 ps; every budget met (58 of 58) | met | seventh |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -128,9 +128,11 @@ top (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), and t
 own scripts: the stand-in for the top's drc over the slices' SRAMs and its bad input, flat timing and
 its bad inputs, the target checks, the scan path check, the scan shift
 simulation of both routed levels and the four-state reset simulation. From a clean checkout it
-takes about eight hours at 10 threads: in the fifth pass the layout of both levels took about
-6.5 h (the top's detailed route 76.5 min and its two ECO rounds 74 and 94 min of routing, every
-net routed again), the slice's whole sign-off 21.5 min at 4 threads and the top's 28 min at 14.
+takes about 8.5 hours at 10 threads: in the sixth and seventh passes the slice took 1.6 h to its
+views, the top's detailed route 88 min and its two ECO rounds 86 and 87 min each (every net routed
+again), the slice's whole sign-off 30 min at 4 threads, the top's 35 min at 14, and the own scripts
+about 12 min. A step's result is "pass" when its command exits 0, and `signoff run` exits 0 on
+SIGNOFF OPEN, so the top's step passes while the top is not signed off; its verdict line says so.
 The ECO rounds take `ECO_KEEP_WIRES=1` to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views and reads each one
 back (integration notes, section 7).
 
@@ -147,26 +149,30 @@ cell count against the corrected plan (C7), the top's clock script on the timer'
 the top built on the signed-off slice's views (sign-off `levels` passes), the top's hold (+4.3 ps)
 and the transition at the slices' inputs (F1, in the ECO rounds).
 
-Open, in the order they will be worked:
+Also closed in the seventh pass: the top's hand-off read-back with the ICG Liberty copy (31 of
+31), the top's routed scan shift simulation and scan path check, `flat-cases`, `targets-cases`,
+`blackbox-drc` and `handoff-cases` on a finished top (record, section 4).
+
+Open:
 
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
-  kit views have no layout); retried with signoff 1.6d in the fifth pass with the same markers.
+  kit views have no layout); retried with signoff 1.6d in the seventh pass with the same markers.
   `make blackbox-drc` stands in for it and passes, and it fails on its bad input
-  `tests/cases/blackbox_drc_offrail.txt`;
-- one `make signoff` from a clean checkout as one invocation: about 6.5 h of layout at 10 threads
-  (fifth pass) plus the sign-off runs, more than one session; the passes so far ran its steps as
-  separate make targets;
-- the ECO rounds are not incremental (C9): a route of the changed nets alone now passes where it
-  stopped, once the nets that `flow/lib/split_pins.tcl` lists are unrouted too, but each pass of
-  the detailed router costs as much as a whole route's, so the rounds route every net again
-  (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass, section 3);
-- the tree and route stages of the top do not hold the slices' input pins to 320 ps; only the ECO
-  rounds do (F1);
-- on the fifth pass: the top's hand-off read-back with the ICG Liberty copy, the top's routed scan
-  shift simulation, `flat-cases`, `targets-cases` and `blackbox-drc` were not run; the slice's
-  read-back passes 34 of 34, and the sixth pass's identical slice passes its routed scan shift
-  simulation (4 of 4) and scan path check (4 of 4);
-- release 1.0.
+  `tests/cases/blackbox_drc_offrail.txt`. While the row stands the top cannot be signed off, and
+  `signoff run --release` of the top cannot pass;
+- one `make signoff` from a clean checkout as one invocation: the stage times of the sixth and
+  seventh passes add to about 8.5 h at 10 threads, longer than a session; the passes so far ran
+  its steps as separate make targets;
+- the ECO rounds are not incremental (C9, not met after four attempts): a route of the changed
+  nets alone now passes where it stopped, once the nets that `flow/lib/split_pins.tcl` lists are
+  unrouted too, but each pass of the detailed router costs as much as a whole route's, so the
+  rounds route every net again (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass,
+  section 3);
+- the transition limit at the slices' inputs in the top's tree and route stages (F1): in the flow
+  since the seventh pass, judged at global route only (0 slice pins over 320 ps, no overflow,
+  setup +38.6 ps); no top has been routed and signed off with it;
+- release 1.0: not run, since the top is not signed off and a clean `make signoff` does not fit in
+  a session.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -195,11 +201,12 @@ Open, in the order they will be worked:
   routed slice (44 pins on 42 nets in both) and held the pin of the reproduced DRT-1231 stop.
 - The slice's tree stage still builds the two clock faults that its ECO round corrects (the early
   input places and two tag SRAMs on one leaf); `make signoff` depends on the round for them.
-- The slice's signed-off ECO variant was made by the make rule's commands run by hand at 4
-  threads, beside the top's route; make's own rule runs it at the thread count it is given, and
-  the detailed router repeats exactly only at a fixed count.
-- The slice's timing model gives its pins no transition limit and lumps its input wires as a pin
-  load; the top's ECO stage adds the limit and the slices' mean clock and input wires from the
+- The slice's signed-off ECO variant was built by `make views-slice THREADS=10` with the flow of
+  commit cff2890; the later move of its unrouting into `flow/lib/eco_wires.tcl` keeps the same
+  default (every signal net routed again) and was not run on the slice again. The detailed router
+  repeats exactly only at a fixed thread count.
+- The slice's timing model lumps its input wires as a pin load (its input pins carry the kit's
+  transition limit since the seventh pass); the top's ECO stage adds the slices' mean clock and input wires from the
   slice's views (design plan, section 7.3), but its request-payload figure is up to 28 ps
   pessimistic, and the budget path delays are chosen before the transition repair, whose buffers
   the round then times only by estimate.
