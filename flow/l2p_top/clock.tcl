@@ -260,6 +260,15 @@ report_worst_slack -min
 # the buffer budget is raised above the default.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 
+# The slice's view gives its input pins the kit's 320 ps transition limit
+# (flow/lib/views.tcl), which the long nets from the spine into the south
+# slices miss by up to 480 ps once routed. They are buffered here, ahead of
+# global routing, so that global routing plans the buffered nets from its
+# start: repaired only after it, the incremental global route of the new
+# buffers stopped with GRT-0232.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+estimate_parasitics -placement
+
 # The slices' dir_axi outputs hold only their budget past the slice's mean
 # clock, so this repair adds the rest of the delay ahead of the spine
 # registers that capture them (slice_hold.tcl); 10 ps is the SDC's hold

@@ -31,7 +31,26 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ---- timing model ---------------------------------------------------------------------
-write_timing_model -library_name ${design}_$::env(CORNER) $::env(OUT)/${design}_$::env(CORNER).lib
+set lib_file $::env(OUT)/${design}_$::env(CORNER).lib
+write_timing_model -library_name ${design}_$::env(CORNER) $lib_file
+
+# write_timing_model gives the pins no transition limit, while every cell pin
+# behind them holds the kit's 320 ps (default_max_transition in each of its
+# Liberty files at SS, TT and FF). Without a limit on the view, the level
+# above let its nets into this one reach 786 ps (design review F1). Each
+# input pin of the view takes the kit's limit, so that the level above holds
+# it in every stage that reads the view, and its sign-off judges it.
+set file [open $lib_file]
+set text [read $file]
+close $file
+set limited [regsub -all -line {^(\s*)direction : input;$} $text "&\n\\1max_transition : 320;" text]
+if {$limited == 0} {
+  utl::error FLW 940 "views.tcl: no input pin in $lib_file to give a transition limit"
+}
+set file [open $lib_file w]
+puts -nonewline $file $text
+close $file
+puts "views.tcl: $limited input pins and buses of $lib_file limited to 320 ps"
 
 # ---- layout views, netlist and constraints ----------------------------------------------
 if {$::env(CORNER) eq "SS"} {
