@@ -429,9 +429,17 @@ the rebuilt design, a cover is marked open.
        slowed input hold buffer of ``fill_data[99]``.
      - high
      - The top's ECO round holds every pin without a Liberty limit to
-       320 ps (``set_max_transition`` on the design). The tree and route
-       stages do not yet, so a clean build depends on the round.
+       320 ps (``set_max_transition`` on the design). Each level's views
+       now give every input pin the kit's 320 ps limit
+       (``flow/lib/views.tcl``), and the top's tree stage repairs to it
+       ahead of global routing (``flow/l2p_top/clock.tcl``); repairing
+       only after global routing stopped the incremental global route with
+       GRT-0232.
      - ``scripts/flat_timing``, SS func, sw and se. Closed in the ECO
        rounds: setup +18.8 ps (sw) and +19.0 ps (se), fourth pass, third
-       round; open at the tree and route stages
+       round. Tree and route stages: on the sixth pass's placement, global
+       route at 4 threads read 0 slice pins over 320 ps (328 without the
+       change, up to 919 ps), no overflow, setup +38.6 ps (+40.4 without);
+       seventh pass, run record of that day. Not yet carried through
+       detailed routing
 

@@ -178,7 +178,10 @@ Each timing model is written in a session that holds its own corner only,
 because with several corners loaded the fast model would carry the slow
 clock-to-output. The models are written from the functional constraints
 without a driving cell, since the model would otherwise count the driver
-into every arc. VDD and VSS appear in them as plain input pins.
+into every arc. VDD and VSS appear in them as plain input pins. Every input
+pin carries the kit's transition limit of 320 ps (``max_transition``), which
+the timer does not write itself, so that the level above holds its nets into
+the block to it.
 
 7.2 Constraints
 ---------------
