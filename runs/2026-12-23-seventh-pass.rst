@@ -162,8 +162,8 @@ placement of the top and the slice's ECO database of this pass:
   slice pins over 320 ps on the global-route estimate (328 without). Tree
   stage 188 s, global route 781 s at 4 threads.
 
-Both changes are in the flow from the commit after this record's (views and
-the top's tree stage); they were judged at global route only. The detailed
+Both changes are in the flow from commit d8c116e on; they were judged at
+global route only. The detailed
 route, the ECO rounds and sign-off of a top built with them have not run.
 The figures of sections 1 to 4 come from the views without the limit.
 

@@ -26,8 +26,8 @@ the four-state reset simulation (36 of 36). `make handoff` reads back every view
 (34 of 34 and 31 of 31, `runs/handoff.txt`), and each damaged view of `tests/cases/` fails its
 read-back. The steps ran as separate make targets over two sessions, not as one `make signoff`.
 
-After that pass the flow gives the views' input pins the kit's 320 ps transition limit and
-repairs the top to it in its tree stage (design review F1); judged at the top's global route only
+Since commit d8c116e, after that pass, the flow gives the views' input pins the kit's 320 ps
+transition limit and repairs the top to it in its tree stage (design review F1); judged at the top's global route only
 (record, section 5), so no figure of this README comes from that flow yet.
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
