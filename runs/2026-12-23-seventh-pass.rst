@@ -167,16 +167,35 @@ global route only. The detailed
 route, the ECO rounds and sign-off of a top built with them have not run.
 The figures of sections 1 to 4 come from the views without the limit.
 
-6 Not run, and open
-===================
+6 Release bars of the slice
+===========================
+
+``signoff run signoff/l2p_slice.toml --release -j 4 -D variant=eco`` with
+its own ``--out`` (05:24 to 05:59 UTC, on the slice of section 3): **SIGNOFF
+PASS l2p_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults**, with ``release`` true in its report. This is a run of the release
+bars on this pass's slice, not release 1.0, which needs one ``make signoff``
+from a fresh clone; the top cannot pass them while its ``drc`` row is open.
+
+7 CI trial
+==========
+
+``.ci/run`` on a fresh clone of commit 5dd4b60 with an empty HOME (04:51 to
+05:22 UTC, beside the detailed route of section 5's top at 10 threads): 9
+passed, 0 failed, 30.5 min.
+
+8 Not run, and open
+====================
 
 - One ``make signoff`` from a clean checkout as one invocation: the stage
   times of the sixth and seventh passes add to about 8.5 h at 10 threads
   (slice 1.6 h to its views, top 0.5 h to global route, 1.5 h detailed
   route, 1.5 h for each ECO round's route, sign-off runs and own scripts
   about 1.2 h), longer than a session.
-- Release 1.0 and ``signoff run --release`` were not run: the top is not
-  signed off (``drc`` on its ``tool:`` row).
+- Release 1.0 and ``signoff run --release`` of the top were not run: the
+  top is not signed off (``drc`` on its ``tool:`` row).
+- A detailed route of section 5's top (10 threads, from 04:52) was still
+  running when this record was written; its result is not part of it.
 - The slice's ECO round was not run again for the refactor of commit
   8bb40ce, whose default (every signal net routed again) equals the round
   that the sixth pass ran.

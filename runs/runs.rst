@@ -461,6 +461,16 @@ is named in the last column.
      - \-
      - \-
      - ``2026-12-23-seventh-pass.rst``
+   * - l2p_slice
+     - e19e2da
+     - seventh pass, the same ECO round: sign-off's release bars (``--release``, signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-23-seventh-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

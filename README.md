@@ -172,7 +172,8 @@ Open:
   since the seventh pass, judged at global route only (0 slice pins over 320 ps, no overflow,
   setup +38.6 ps); no top has been routed and signed off with it;
 - release 1.0: not run, since the top is not signed off and a clean `make signoff` does not fit in
-  a session.
+  a session. The slice alone passes sign-off's release bars on this pass's database (`signoff run
+  --release`, SIGNOFF PASS, record section 6).
 
 `signoff/pending` lists every miss that is known, with its figure.
 
