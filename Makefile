@@ -26,9 +26,28 @@ export SLICE_RTL TOP_RTL
 # for repair to size.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# ---- threads ------------------------------------------------------------------
+# Each flow stage runs at a thread count fixed here, not on the command line,
+# since the detailed router's result depends on it: `make signoff` with no
+# option repeats the recorded figures. The slice's flow has the 15 cores to
+# itself but for the four-state reset simulation. The top's flow runs at 14:
+# the slice's sign-off and routed scan simulation (4 threads) run beside it
+# for about its first half hour, while its placement, tree and global route
+# stages, which run mostly on one thread, leave cores free. The top's
+# sign-off runs at 14 beside single-threaded checks. THREADS (default 4) is
+# left to the project's own checks and the CI steps, whose results do not
+# depend on it.
+SLICE_THREADS       := 14
+TOP_THREADS         := 14
+SIDE_THREADS        := 4
+TOP_SIGNOFF_THREADS := 14
+level_threads = $(if $(filter l2p_slice,$(1)),$(SLICE_THREADS),$(TOP_THREADS))
+slice_run     = openroad -exit -no_init -threads $(SLICE_THREADS) -no_splash
+top_run       = openroad -exit -no_init -threads $(TOP_THREADS) -no_splash
+
 orfs    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-            NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(2)
+            NUM_CORES=$(call level_threads,$(1)) DONT_USE_CELLS='$(DONT_USE)' $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps  = $(BUILD)/$(1)/stamps
 openroad_run = openroad -exit -no_init -threads $(THREADS) -no_splash
@@ -97,7 +116,7 @@ $(ABSTRACT)/l2p_slice.lef: $(call stamps,l2p_slice)/place.done flow/lib/abstract
 	  case $$corner in SS) libs="$(call corner_libs,SS)";; TT) libs="$(call corner_libs,TT)";; FF) libs="$(call corner_libs,FF)";; esac; \
 	  L2P_ABSTRACT=1 CORNER=$$corner LIBS="$$libs" ODB=$(call results,l2p_slice)/3_place.odb \
 	    SDC=constraints/l2p_slice.func.sdc OUT=$(ABSTRACT) OBS_LAYERS="$(SLICE_OBS_LAYERS)" \
-	    $(openroad_run) -log $(ABSTRACT)/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
+	    $(slice_run) -log $(ABSTRACT)/abstract_$$corner.log flow/lib/abstract.tcl || exit 1; \
 	done
 
 # ---- top ------------------------------------------------------------------------
@@ -112,8 +131,13 @@ $(eval $(call stage,l2p_top,synth,synthesis,$(ABSTRACT)/l2p_slice.lef,$(TOP_RTL)
   $(ABSTRACT)/l2p_slice.lef $(ABSTRACT)/l2p_slice_SS.lib,SLICE_VIEWS=$(ABSTRACT) $(SYNTH_STEPS)))
 $(eval $(call stage,l2p_top,floorplan,floorplan,$(call stamps,l2p_top)/synth.done $(SLICE_FINAL_VIEWS)/l2p_slice.lef,$(call results,l2p_top)/1_2_yosys.v \
   $(TOP_SDC) $(SLICE_FINAL_VIEWS)/l2p_slice.lef $(SLICE_FINAL_VIEWS)/l2p_slice_SS.lib flow/l2p_top/pins.tcl flow/l2p_top/macros.tcl flow/l2p_top/pdn.tcl flow/lib/scan_swap.tcl $(LIB_FILES),SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(FLOORPLAN_STEPS)))
-$(eval $(call stage,l2p_top,gplace,placement,$(call stamps,l2p_top)/floorplan.done,$(call stamps,l2p_top)/floorplan.hash \
-  flow/lib/scan_stitch.tcl flow/lib/global_place.tcl flow/lib/connect.tcl $(LIB_FILES),SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(GPLACE_STEPS)))
+# Timing-driven placement holds the slices' input budgets, which count from
+# the slice's mean clock insertion read off its views (flow/backend_top.mk).
+TOP_MEANS_DIR := $(BUILD)/l2p_top/slice_means
+TOP_MEANS     := $(TOP_MEANS_DIR)/slice_mean_SS.tcl $(TOP_MEANS_DIR)/slice_mean_FF.tcl
+$(eval $(call stage,l2p_top,gplace,placement,$(call stamps,l2p_top)/floorplan.done $(TOP_MEANS),$(call stamps,l2p_top)/floorplan.hash \
+  flow/lib/scan_stitch.tcl flow/lib/global_place.tcl flow/lib/connect.tcl flow/l2p_top/place_budget.tcl \
+  flow/l2p_top/slice_budget.tcl constraints/l2p_slice.budgets.tcl $(TOP_MEANS) $(LIB_FILES),SLICE_VIEWS=$(SLICE_FINAL_VIEWS) SLICE_MEANS='$(TOP_MEANS)' $(GPLACE_STEPS)))
 $(eval $(call stage,l2p_top,place,placement,$(call stamps,l2p_top)/gplace.done,$(call stamps,l2p_top)/gplace.hash \
   flow/lib/connect.tcl $(LIB_FILES),SLICE_VIEWS=$(SLICE_FINAL_VIEWS) $(PLACE_STEPS)))
 
@@ -241,6 +265,10 @@ check-cases: $(call stamps,l2p_slice)/place.done
 	       grep -q "^FAIL scan_in\[2\]: .*/D (SDF" $(BUILD)/flow/cases/scan_in_to_logic.log && \
 	       grep -q "^2 passed, 2 failed" $(BUILD)/flow/cases/scan_in_to_logic.log; }
 	@echo "check_scan_paths fails on tests/cases/scan_in_to_logic.tcl, as it must"
+	@$(PYTHON_EXE) scripts/drc_regions.py tests/cases/drc_regions_unread.rpt > $(BUILD)/flow/cases/drc_regions.log 2>&1 \
+	  && { echo "drc_regions.py read a damaged marker report"; exit 1; } \
+	  || grep -q "drc_regions_unread.rpt:5: unread line" $(BUILD)/flow/cases/drc_regions.log
+	@echo "drc_regions.py fails on tests/cases/drc_regions_unread.rpt, as it must"
 
 # ---- own scripts ------------------------------------------------------------------
 SLICE_PLACED := $(call results,l2p_slice)/3_place.odb
@@ -384,37 +412,92 @@ blackbox-cases: $(BLACKBOX_PINS)
 # The routed top that every check reads: the route variant, or the ECO variant
 # once TOP_FINAL_DIR names it (flow/backend_top.mk).
 TOP_ROUTED    = $(TOP_FINAL_DIR)
-SIGNOFF_STEPS := signoff-slice signoff-top blackbox-drc blackbox-cases flat-timing flat-cases check-targets targets-cases \
-                 check-scan-paths scan-shift-routed reset-xcheck
 
 # SIGNOFF_FLAGS passes more options to both runs, such as --record.
 SIGNOFF_FLAGS ?=
 
 signoff-slice: views-slice
-	signoff run signoff/l2p_slice.toml -j $(THREADS) -D variant=$(notdir $(FINAL_DIR)) $(SIGNOFF_FLAGS)
+	signoff run signoff/l2p_slice.toml -j $(SIDE_THREADS) -D variant=$(notdir $(FINAL_DIR)) $(SIGNOFF_FLAGS)
+
+# The release bars on the slice, in a folder of their own (a run empties its
+# folder); the top's are not run while its drc row is pending.
+release-slice: views-slice
+	signoff run signoff/l2p_slice.toml --release -j $(SIDE_THREADS) -D variant=$(notdir $(FINAL_DIR)) \
+	  --out $(BUILD)/signoff_release/l2p_slice
 
 signoff-top: views-top
-	signoff run signoff/l2p_top.toml -j $(THREADS) -D variant=$(notdir $(TOP_FINAL_DIR)) $(SIGNOFF_FLAGS)
+	signoff run signoff/l2p_top.toml -j $(TOP_SIGNOFF_THREADS) -D variant=$(notdir $(TOP_FINAL_DIR)) $(SIGNOFF_FLAGS)
 
-scan-shift-routed: $(FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
+scan-shift-routed: scan-shift-routed-slice scan-shift-routed-top
+
+scan-shift-routed-slice: $(FINAL_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $(FINAL_DIR)/6_final.odb --chains $(FINAL_DIR)/scan_parity.txt \
 	  --simulator verilator --work $(BUILD)/checks/scan_shift/l2p_slice_routed
+
+scan-shift-routed-top: $(FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/scan_shift_sim --netlist $(TOP_ROUTED)/6_final.odb --netlist $(FINAL_DIR)/6_final.odb \
 	  --chains $(TOP_ROUTED)/scan_parity.txt --block l2p_slice=$(FINAL_DIR)/scan_parity.txt \
 	  --simulator verilator --work $(BUILD)/checks/scan_shift/l2p_top_routed
 
-signoff-step-%:
-	@mkdir -p $(BUILD)/signoff_steps
-	@if $(MAKE) --no-print-directory $*; then echo pass > $(BUILD)/signoff_steps/$*.result; \
-	  else echo fail > $(BUILD)/signoff_steps/$*.result; fi
+# The steps run in lanes beside each other: the slice's flow beside the RTL's
+# reset simulation; then the top's flow beside the slice's sign-off and routed
+# scan simulation; then the top's sign-off beside the checks of the routed
+# databases; then the checks of sign-off's results. A step starts once the
+# steps that it waits for (after_) have ended; a step that needs another's
+# result (needs_, a subset) is not run when that one failed, and counts as
+# failed. A step runs as a make of its own at -j1, so no two steps build the
+# same file. Each step's start and end go to times.txt.
+SIGNOFF_DIR   := $(BUILD)/signoff_steps
+SIGNOFF_STEPS := views-slice reset-xcheck signoff-slice scan-shift-routed-slice release-slice views-top signoff-top \
+                 check-targets targets-cases check-scan-paths scan-shift-routed-top \
+                 blackbox-drc blackbox-cases flat-timing flat-cases handoff handoff-cases
+needs_signoff-slice           := views-slice
+needs_scan-shift-routed-slice := views-slice
+after_scan-shift-routed-slice := signoff-slice
+needs_views-top               := views-slice
+needs_signoff-top             := views-top signoff-slice
+after_signoff-top             := release-slice
+needs_release-slice           := views-slice
+after_release-slice           := scan-shift-routed-slice
+needs_check-targets           := views-top
+needs_targets-cases           := views-top
+after_targets-cases           := check-targets
+needs_check-scan-paths        := views-top
+after_check-scan-paths        := targets-cases
+needs_scan-shift-routed-top   := views-top
+after_scan-shift-routed-top   := check-scan-paths
+needs_blackbox-drc            := signoff-top
+needs_blackbox-cases          := views-slice
+after_blackbox-cases          := blackbox-drc
+needs_flat-timing             := signoff-top
+needs_flat-cases              := signoff-top
+after_flat-cases              := flat-timing
+needs_handoff                 := signoff-top
+needs_handoff-cases           := signoff-top
+after_handoff-cases           := handoff
+step_result = $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .result,$(1)))
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_result,$(step)): $(call step_result,$(needs_$(step)) $(after_$(step)))))
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_result,$(step)): NEEDS := $(call step_result,$(needs_$(step)))))
+
+$(SIGNOFF_DIR)/%.result:
+	@mkdir -p $(@D)
+	@failed="$$(grep -L '^pass' /dev/null $(NEEDS) | grep -v '^/dev/null$$' | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' ')"; \
+	start=$$(date +%s); \
+	if [ -n "$$failed" ]; then \
+	  echo "fail (not run: $$failed)" > $@; \
+	else \
+	  echo "$* started $$(date -u +%H:%M)"; \
+	  if $(MAKE) --no-print-directory -j1 $* > $(@D)/$*.log 2>&1; then echo pass > $@; else echo fail > $@; fi; \
+	fi; \
+	echo "$* $$(cat $@) $$(( $$(date +%s) - start )) s, ended $$(date -u +%H:%M)" | tee -a $(@D)/times.txt
 
 signoff:
-	@rm -rf $(BUILD)/signoff_steps
-	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory signoff-step-$$step; done
-	@cd $(BUILD)/signoff_steps && for result in *.result; do echo "$$(cat $$result): $${result%.result}"; done
-	@cd $(BUILD)/signoff_steps && echo "$$(grep -l pass *.result | wc -l) passed, $$(grep -l fail *.result | wc -l) failed"
-	@! grep -q fail $(BUILD)/signoff_steps/*.result
+	@rm -rf $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory -j4 $(call step_result,$(SIGNOFF_STEPS))
+	@cd $(SIGNOFF_DIR) && for step in $(SIGNOFF_STEPS); do echo "$$(cat $$step.result): $$step"; done
+	@cd $(SIGNOFF_DIR) && echo "$$(grep -l '^pass' *.result | wc -l) passed, $$(grep -L '^pass' *.result | wc -l) failed"
+	@! grep -L '^pass' $(SIGNOFF_DIR)/*.result | grep -q .
 
 .PHONY: blackbox-drc blackbox-cases reset-xcheck scan-shift-slice flat-timing flat-cases check-targets targets-cases cell-growth \
         check-scan-paths own-cases ci-physical \
-        signoff signoff-slice signoff-top scan-shift-routed
+        signoff signoff-slice signoff-top release-slice scan-shift-routed scan-shift-routed-slice scan-shift-routed-top

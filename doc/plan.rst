@@ -748,26 +748,35 @@ delay ahead of its spine registers.
 
 The top is timed by the slice's timing model, which holds what the slice
 itself needs at its pins, not its budgets, so the top's own timing can pass
-while a budget is missed. Two steps of the top's flow close the difference:
+while a budget is missed. The top's flow closes the difference at every
+stage that repairs timing, with the procedures of
+``flow/l2p_top/slice_budget.tcl``:
 
-- The tree stage (``flow/l2p_top/slice_hold.tcl``) gives the spine registers
-  that capture ``dir_req_*``, ``ar_*`` and ``wt_*`` extra hold uncertainty
-  while hold is repaired. It takes the slice's mean clock arrival as the
-  middle of the model's earliest and latest clock tree paths, which lies
-  about 20 ps above the mean at FF (third pass), so it falls short.
-- The routed ECO stage (``flow/l2p_top/slice_budget.tcl``) applies every
-  group's budget where it asks more than the model. The slice's mean clock
-  insertion at SS and FF, as a function of the transition at its clock pin,
-  and the wire inside the slice behind each input pin are timed from the
-  slice's views (``flow/l2p_top/slice_mean.tcl``). An input within 15 ps of
-  its budget gets a ``set_max_delay`` to the pin, calibrated so that its
-  required time is the budget less 5 ps; an output whose figure misses its
-  minimum puts the shortfall plus 5 ps as extra hold uncertainty on the
-  capturing registers. Repair runs with both, which are then taken off, so
-  that no later step or report sees them. The figures agree with flat
-  timing to within 3 ps for every group but the request payload, where the
-  model's lumped pin load makes them 28 ps pessimistic (third pass: 635.9
-  against 607.5 ps at ``u_slice_se/req_tag[1]``).
+- The slice's mean clock insertion at SS and FF, as a function of the
+  transition at its clock pin, and the wire inside the slice behind each
+  input pin are timed from the slice's views (``flow/l2p_top/slice_mean.tcl``).
+- An input of a budget group whose budget asks more than the model gets a
+  ``set_max_delay`` to the pin, calibrated so that its required time is the
+  budget less 5 ps; an output whose figure misses its minimum puts the
+  shortfall plus 10 ps as extra hold uncertainty on the capturing
+  registers. Repair runs with both, which are then taken off, so that no
+  later step or report sees them.
+- Timing-driven placement holds the input budgets with the clocks still
+  ideal: each slice clock pin takes the slice's insertion delay, negated,
+  as ideal latency, since the tree stage brings the slice's registers
+  level with the top's (``flow/l2p_top/place_budget.tcl``). The tree stage
+  (``flow/l2p_top/clock.tcl``) and global route stage
+  (``flow/l2p_top/grt.tcl``) hold every input and output budget while they
+  repair; the ECO rounds hold those within 15 ps of their budget.
+
+The figures agree with flat timing to within 3 ps for every group but the
+request payload, where the model's lumped pin load makes them 28 ps
+pessimistic (third pass: 635.9 against 607.5 ps at
+``u_slice_se/req_tag[1]``). Until the eighth pass the budgets held in the
+ECO rounds alone, and an earlier tree-stage script gave only the registers
+that capture ``dir_req_*``, ``ar_*`` and ``wt_*`` extra hold uncertainty,
+from the middle of the model's clock tree paths, about 20 ps above the mean
+at FF.
 
 8 Cell counts
 =============

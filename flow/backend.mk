@@ -82,12 +82,12 @@ define eco_round
 	cp -p $(addprefix $(ROUTE_DIR)/,$(SEED_FILES) 5_route.sdc) $(SLICE_RESULTS)/$(1)/
 	cp -p $(ROUTE_DIR)/5_route.sdc $(SLICE_RESULTS)/$(1)/6_1_fill.sdc
 	ODB=$(2) SPEF=$(SLICE_RESULTS)/$(1)/eco_before.spef \
-	  $(openroad_run) -log $(BACKEND_LOG)/$(1)_extract.log flow/lib/extract.tcl > /dev/null
+	  $(slice_run) -log $(BACKEND_LOG)/$(1)_extract.log flow/lib/extract.tcl > /dev/null
 	$(call timed,$(1),L2P_FLOW=1 L2P_SDC=constraints/l2p_slice.func.sdc DONT_USE='$(DONT_USE)' \
 	  SPEF=$(SLICE_RESULTS)/$(1)/eco_before.spef \
 	  SLOW_LIBS="$(call slice_libs,SS)" FAST_LIBS="$(call slice_libs,FF)" \
 	  ODB=$(2) OUT=$(SLICE_RESULTS)/$(1) \
-	  $(openroad_run) -log $(BACKEND_LOG)/$(1).log $(SLICE_FLOW_TCL)/eco.tcl > /dev/null)
+	  $(slice_run) -log $(BACKEND_LOG)/$(1).log $(SLICE_FLOW_TCL)/eco.tcl > /dev/null)
 	@test -f $(SLICE_RESULTS)/$(1)/6_1_fill.odb || { echo "eco.tcl wrote no database"; exit 1; }
 	$(call timed,$(1)_final,$(call backend_orfs,$(1),do-6_final.sdc do-6_report do-gds))
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(SLICE_RESULTS)/$(1)/6_final.def $(BACKEND_LOG)/l2p_slice_$(1).png $(KIT_LEFS)
@@ -105,7 +105,7 @@ $(VIEWS)/l2p_slice.lef: $(FINAL_DIR)/6_final.gds flow/lib/views.tcl flow/lib/lef
 	  case $$corner in SS) libs="$(call slice_libs,SS)";; TT) libs="$(call slice_libs,TT)";; FF) libs="$(call slice_libs,FF)";; esac; \
 	  L2P_ABSTRACT=1 CORNER=$$corner LIBS="$$libs" ODB=$(FINAL_DIR)/6_final.odb \
 	    SDC=constraints/l2p_slice.func.sdc OUT=$(VIEWS) OBS_LAYERS="$(SLICE_OBS_LAYERS)" \
-	    $(openroad_run) -log $(VIEWS)/views_$$corner.log flow/lib/views.tcl > /dev/null || exit 1; \
+	    $(slice_run) -log $(VIEWS)/views_$$corner.log flow/lib/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(FINAL_DIR)/6_final.gds $(VIEWS)/l2p_slice.gds
 

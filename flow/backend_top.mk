@@ -37,7 +37,9 @@ top_libs = $(call kit_libs,$(1)) $(PLATFORM_LIBS)/fakeram_256x64.lib
 # write-through data into u_wt_stage), and 10 ps left -20.8 ps. route.tcl
 # also gives M8 and M9 the resistance that the final report's drop analysis
 # needs. Fill takes plain filler cells only, since decap cells placed after
-# routing can break spacing to the wires.
+# routing can break spacing to the wires. The detailed router's arguments are
+# the flow's own, with a marker report after every pass instead of every
+# fifth, so that where the first passes' violations lie can be read.
 TOP_BACKEND_SETTINGS = \
   CORNERS='slow fast' \
   SLOW_LIB_FILES='$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib' \
@@ -53,12 +55,27 @@ TOP_BACKEND_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(TOP_FLOW_TCL)/clock.tcl \
   POST_CTS_TCL=$(TOP_FLOW_TCL)/clock.tcl \
-  PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW_TCL)/route.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW_TCL)/grt.tcl \
   POST_GLOBAL_ROUTE_TCL=$(PROJECT)/flow/lib/connect.tcl \
   PRE_FINAL_REPORT_TCL=$(TOP_FLOW_TCL)/route.tcl \
+  SLICE_MEANS='$(TOP_MEANS)' \
+  DETAILED_ROUTE_ARGS='-droute_end_iter 64 -verbose 1 -drc_report_iter_step 1' \
   FILL_CELLS='FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L'
 
 top_backend_orfs = $(call orfs,l2p_top,FLOW_VARIANT=$(1) $(TOP_BACKEND_SETTINGS) $(2))
+
+# ---- the slices' mean clock insertion -------------------------------------------------
+# The slices' port budgets count from the mean clock arrival at the slice's
+# registers, read off its views at SS and FF (slice_mean.tcl). Timing-driven
+# placement, the tree and global route stages and the ECO rounds all read
+# these two files (slice_budget.tcl).
+$(TOP_MEANS_DIR)/slice_mean_%.tcl: $(SLICE_VIEWS)/l2p_slice.lef $(TOP_FLOW_TCL)/slice_mean.tcl \
+                                  constraints/l2p_slice.func.sdc constraints/l2p_slice.budgets.tcl
+	@mkdir -p $(@D) $(TOP_LOG)
+	case $* in SS) libs="$(call kit_libs,SS)";; FF) libs="$(call kit_libs,FF)";; *) exit 1;; esac; \
+	CORNER=$* LIBS="$$libs" VIEWS=$(SLICE_VIEWS) SDC=constraints/l2p_slice.func.sdc \
+	  BUDGETS=constraints/l2p_slice.budgets.tcl OUT=$@ \
+	  sta -no_splash -exit $(TOP_FLOW_TCL)/slice_mean.tcl > $(TOP_LOG)/slice_mean_$*.log 2>&1
 
 # Each stage's time goes to the top's backend log.
 define top_timed
@@ -76,7 +93,7 @@ $(TOP_ROUTE_DIR)/3_place.odb: $(call results,l2p_top)/3_place.odb
 	cp -p $< $@
 
 # ---- clock tree -------------------------------------------------------------------
-$(TOP_ROUTE_DIR)/4_cts.odb: $(TOP_ROUTE_DIR)/3_place.odb $(TOP_FLOW_TCL)/clock.tcl $(TOP_FLOW_TCL)/slice_hold.tcl \
+$(TOP_ROUTE_DIR)/4_cts.odb: $(TOP_ROUTE_DIR)/3_place.odb $(TOP_FLOW_TCL)/clock.tcl $(TOP_FLOW_TCL)/slice_budget.tcl $(TOP_MEANS) \
                             constraints/l2p_top.func.sdc constraints/l2p_slice.budgets.tcl \
                             $(SLICE_VIEWS)/l2p_slice_SS.lib $(SLICE_VIEWS)/l2p_slice_FF.lib
 	$(call top_timed,cts,$(call top_backend_orfs,route,do-4_1_cts do-4_cts))
@@ -84,7 +101,8 @@ $(TOP_ROUTE_DIR)/4_cts.odb: $(TOP_ROUTE_DIR)/3_place.odb $(TOP_FLOW_TCL)/clock.t
 # ---- global route, then detailed routing and fill ----------------------------------------
 # Global routing is a target of its own, so that its overflow and timing are
 # judged before the detailed router starts.
-$(TOP_ROUTE_DIR)/5_1_grt.odb: $(TOP_ROUTE_DIR)/4_cts.odb $(TOP_FLOW_TCL)/route.tcl
+$(TOP_ROUTE_DIR)/5_1_grt.odb: $(TOP_ROUTE_DIR)/4_cts.odb $(TOP_FLOW_TCL)/route.tcl $(TOP_FLOW_TCL)/grt.tcl \
+                              $(TOP_FLOW_TCL)/slice_budget.tcl $(TOP_MEANS)
 	$(call top_timed,grt,$(call top_backend_orfs,route,do-5_1_grt))
 
 $(TOP_ROUTE_DIR)/5_route.odb: $(TOP_ROUTE_DIR)/5_1_grt.odb
@@ -113,26 +131,20 @@ $(TOP_ROUTE_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/5_route.odb $(SLICE_VIEWS)/l2p_sl
 define top_eco_round
 	@mkdir -p $(2) $(TOP_LOG)
 	rm -f $(2)/eco_global.odb $(2)/6_1_fill.odb
-	for corner in SS FF; do \
-	  case $$corner in SS) libs="$(call kit_libs,SS)";; FF) libs="$(call kit_libs,FF)";; esac; \
-	  CORNER=$$corner LIBS="$$libs" VIEWS=$(SLICE_VIEWS) SDC=constraints/l2p_slice.func.sdc \
-	    BUDGETS=constraints/l2p_slice.budgets.tcl OUT=$(2)/slice_mean_$$corner.tcl \
-	    sta -no_splash -exit $(TOP_FLOW_TCL)/slice_mean.tcl > $(TOP_LOG)/$(3)_slice_mean_$$corner.log 2>&1 || exit 1; \
-	done
 	cp -p $(addprefix $(1)/,$(TOP_SEED_FILES) 5_route.sdc) $(2)/
 	cp -p $(1)/5_route.sdc $(2)/6_1_fill.sdc
 	ODB=$(1)/6_final.odb SPEF=$(2)/eco_before.spef \
-	  $(openroad_run) -log $(TOP_LOG)/$(3)_extract.log flow/lib/extract.tcl > /dev/null
+	  $(top_run) -log $(TOP_LOG)/$(3)_extract.log flow/lib/extract.tcl > /dev/null
 	$(call top_timed,$(3),L2P_FLOW=1 L2P_SDC=constraints/l2p_top.func.sdc DONT_USE='$(DONT_USE)' \
 	  SPEF=$(2)/eco_before.spef ODB=$(1)/6_final.odb OUT=$(2) \
-	  SLICE_MEANS="$(2)/slice_mean_SS.tcl $(2)/slice_mean_FF.tcl" \
+	  SLICE_MEANS="$(TOP_MEANS)" \
 	  SLOW_LIBS="$(call top_libs,SS) $(SLICE_VIEWS)/l2p_slice_SS.lib" \
 	  FAST_LIBS="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib" \
-	  $(openroad_run) -log $(TOP_LOG)/$(3).log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
+	  $(top_run) -log $(TOP_LOG)/$(3).log $(TOP_FLOW_TCL)/eco.tcl > /dev/null)
 	$(call top_timed,$(3)_route,{ OUT=$(2) \
-	  $(openroad_run) -log $(TOP_LOG)/$(3)_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null || \
+	  $(top_run) -log $(TOP_LOG)/$(3)_route.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null || \
 	  { grep -q 'DRT-1231' $(TOP_LOG)/$(3)_route.log && ECO_REROUTE_ALL=1 OUT=$(2) \
-	    $(openroad_run) -log $(TOP_LOG)/$(3)_route_all.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null; }; })
+	    $(top_run) -log $(TOP_LOG)/$(3)_route_all.log $(TOP_FLOW_TCL)/eco_route.tcl > /dev/null; }; })
 	@test -f $(2)/6_1_fill.odb || { echo "the top ECO wrote no fill database"; exit 1; }
 	$(call top_timed,$(3)_final,$(call top_backend_orfs,$(3),do-6_final.sdc do-6_report do-gds))
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(2)/6_final.def $(TOP_LOG)/l2p_top_$(3).png \
@@ -140,7 +152,7 @@ define top_eco_round
 endef
 
 TOP_ECO_INPUTS = $(TOP_FLOW_TCL)/eco.tcl $(TOP_FLOW_TCL)/eco_route.tcl $(TOP_FLOW_TCL)/slice_budget.tcl flow/lib/split_pins.tcl \
-                 $(TOP_FLOW_TCL)/slice_mean.tcl flow/lib/extract.tcl $(SLICE_VIEWS)/l2p_slice.lef \
+                 $(TOP_MEANS) flow/lib/extract.tcl $(SLICE_VIEWS)/l2p_slice.lef \
                  constraints/l2p_slice.budgets.tcl
 
 $(TOP_ECO_DIR)/6_final.gds: $(TOP_ROUTE_DIR)/6_final.gds $(TOP_ECO_INPUTS)
@@ -162,7 +174,7 @@ $(TOP_SWAP_DIR)/6_final.gds: $(TOP_ECO2_DIR)/6_final.gds $(TOP_FLOW_TCL)/clock_s
 	cp -p $(addprefix $(TOP_ECO2_DIR)/,$(TOP_SEED_FILES) 5_route.sdc) $(TOP_SWAP_DIR)/
 	cp -p $(TOP_ECO2_DIR)/5_route.sdc $(TOP_SWAP_DIR)/6_1_fill.sdc
 	$(call top_timed,swap,ODB=$(TOP_ECO2_DIR)/6_final.odb OUT=$(TOP_SWAP_DIR) SWAPS=$(TOP_FLOW_TCL)/clock_swaps.txt \
-	  $(openroad_run) -log $(TOP_LOG)/swap.log $(TOP_FLOW_TCL)/clock_swap.tcl > /dev/null)
+	  $(top_run) -log $(TOP_LOG)/swap.log $(TOP_FLOW_TCL)/clock_swap.tcl > /dev/null)
 	$(call top_timed,swap_final,$(call top_backend_orfs,swap,do-6_final.sdc do-6_report do-gds))
 	ROUTED=1 $(PYTHON_EXE) flow/lib/image.py $(TOP_SWAP_DIR)/6_final.def $(TOP_LOG)/l2p_top_swap.png \
 	  $(KIT_LEFS) $(SLICE_VIEWS)/l2p_slice.lef
@@ -178,7 +190,7 @@ $(TOP_VIEWS)/l2p_top.lef: $(TOP_FINAL_DIR)/6_final.gds flow/lib/views.tcl flow/l
 	                   FF) libs="$(call top_libs,FF) $(SLICE_VIEWS)/l2p_slice_FF.lib";; esac; \
 	  L2P_ABSTRACT=1 CORNER=$$corner LIBS="$$libs" ODB=$(TOP_FINAL_DIR)/6_final.odb \
 	    SDC=constraints/l2p_top.func.sdc OUT=$(TOP_VIEWS) OBS_LAYERS="$(TOP_OBS_LAYERS)" \
-	    $(openroad_run) -log $(TOP_VIEWS)/views_$$corner.log flow/lib/views.tcl > /dev/null || exit 1; \
+	    $(top_run) -log $(TOP_VIEWS)/views_$$corner.log flow/lib/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(TOP_FINAL_DIR)/6_final.gds $(TOP_VIEWS)/l2p_top.gds
 

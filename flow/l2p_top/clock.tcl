@@ -269,20 +269,29 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_R]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 
-# The slices' dir_axi outputs hold only their budget past the slice's mean
-# clock, so this repair adds the rest of the delay ahead of the spine
-# registers that capture them (slice_hold.tcl); 10 ps is the SDC's hold
-# uncertainty on clk.
-source $::env(PROJECT)/flow/l2p_top/slice_hold.tcl
-set slice_tree [slice_tree_middle [lsearch -inline $::env(FAST_LIB_FILES) *l2p_slice*]]
-set slice_hold_pins [apply_slice_hold $slice_tree 10 $::env(HOLD_SLACK_MARGIN)]
+# The slices' port budgets hold from here on, as in the ECO rounds
+# (slice_budget.tcl): each slice input whose budget asks more than the
+# slice's model takes it as a path delay, 5 ps inside it, and the spine
+# registers that capture a slice output too early take the rest as extra
+# hold uncertainty, 10 ps past the SDC's 10 ps on clk. Every input of a
+# budget group is held, not only those near their budget, since the figures
+# move from here to the routed database (seventh pass: req_tag[1] of
+# u_slice_se read 676.5 ps against its 575 ps at the first routed read when
+# the budgets were first applied there). The figures are taken off before
+# the stage writes its constraints.
+source $::env(PROJECT)/flow/l2p_top/slice_budget.tcl
+report_budgets "tree"
+set ::budget_inputs  [apply_input_budgets 5 1e6]
+set ::budget_outputs [apply_output_budgets 10 10]
 repair_timing_helper -max_buffer_percent 40
-release_slice_hold $slice_hold_pins $slice_tree
+release_input_budgets $::budget_inputs
+release_output_budgets $::budget_outputs
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+report_budgets "tree, repaired"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

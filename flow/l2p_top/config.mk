@@ -71,4 +71,7 @@ export SCAN_MAX_LENGTH       = 2000
 # ---- placement --------------------------------------------------------------------
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
+# Timing-driven placement sees the slices' registers level with the top's
+# and holds the slices' input budgets (place_budget.tcl).
+export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/place_budget.tcl
 export GPL_ROUTABILITY_DRIVEN = 1

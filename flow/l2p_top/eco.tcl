@@ -167,5 +167,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_left "repaired, global-route parasitics"
 report_budgets "repaired, global-route parasitics"
+
+# The round's own estimate of what the next round reads: the same budgets
+# applied again, as the next round applies them to its extracted database,
+# so that the two figures compare like with like (the line above leaves the
+# budgets out, and the seventh pass's +98.6 ps there stood against -29.3 ps
+# read by the next round with them).
+set budget_inputs  [apply_input_budgets 5 15]
+set budget_outputs [apply_output_budgets 10 10]
+report_left "repaired, global-route parasitics, with the budgets"
+release_input_budgets $budget_inputs
+release_output_budgets $budget_outputs
 write_guides $::env(OUT)/eco.guide
 write_db $::env(OUT)/eco_global.odb

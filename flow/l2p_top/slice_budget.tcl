@@ -37,6 +37,10 @@ foreach corner {SS FF} {
 
 # The slice's mean clock arrival, SS (late) or FF (early), from its clock pin.
 proc slice_mean {slice corner} {
+  # ideal clocks (place_budget.tcl): the mean is the top registers' edge
+  if {[info exists ::budget_ideal_mean]} {
+    return $::budget_ideal_mean
+  }
   set minmax [expr {$corner eq "SS" ? "max" : "min"}]
   set clock [get_pins $slice/clk]
   set arrival [get_property $clock arrival_${minmax}_rise]
@@ -159,7 +163,11 @@ proc apply_input_budgets {margin guard} {
   foreach item $chosen {
     set_max_delay 0 -to [lindex $item 0]
   }
-  set applied {}
+  # Every fixed part is read before any exception changes again: each change
+  # makes the next read time the design anew, which for the few hundred pins
+  # of the earlier stages took longer than their repair. An exception at
+  # one pin moves no other pin's required time.
+  set fixed_parts {}
   foreach item $chosen {
     lassign $item pin required
     set fixed ""
@@ -170,6 +178,11 @@ proc apply_input_budgets {margin guard} {
       set fixed [expr {$arrival + $slack}]
       break
     }
+    lappend fixed_parts $fixed
+  }
+  set applied {}
+  foreach item $chosen fixed $fixed_parts {
+    lassign $item pin required
     if {$fixed eq ""} {
       unset_path_exceptions -to $pin
       continue
