@@ -29,16 +29,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # ---- threads ------------------------------------------------------------------
 # Each flow stage runs at a thread count fixed here, not on the command line,
 # since the detailed router's result depends on it: `make signoff` with no
-# option repeats the recorded figures. The slice's flow has the 15 cores to
-# itself but for the four-state reset simulation. The top's flow runs at 14:
-# the slice's sign-off and routed scan simulation (4 threads) run beside it
-# for about its first half hour, while its placement, tree and global route
-# stages, which run mostly on one thread, leave cores free. The top's
-# sign-off runs at 14 beside single-threaded checks. THREADS (default 4) is
-# left to the project's own checks and the CI steps, whose results do not
-# depend on it.
-SLICE_THREADS       := 14
-TOP_THREADS         := 14
+# option repeats the recorded figures. Both levels' flows run at 10: the
+# top's detailed route at 14 threads took 14.9 and 24.1 min for its first two
+# passes, against 16.5 and 25.5 min at 10 (eighth pass, run record), so the
+# other cores go to the steps beside the flows (4 threads); the sixth pass
+# built the signed-off slice at 10 as well. The
+# top's sign-off runs at 14 beside single-threaded checks. THREADS (default
+# 4) is left to the project's own checks and the CI steps, whose results do
+# not depend on it.
+SLICE_THREADS       := 10
+TOP_THREADS         := 10
 SIDE_THREADS        := 4
 TOP_SIGNOFF_THREADS := 14
 level_threads = $(if $(filter l2p_slice,$(1)),$(SLICE_THREADS),$(TOP_THREADS))

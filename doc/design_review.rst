@@ -443,3 +443,74 @@ the rebuilt design, a cover is marked open.
        seventh pass, run record of that day. Not yet carried through
        detailed routing
 
+
+6 Findings on the seventh pass
+==============================
+
+The seventh pass (commit 6f67739) was checked for the time that one
+``make signoff`` takes from a clean checkout: about 8.5 h at 10 threads by
+the sixth and seventh passes' stage times, more than a session. The target
+is 5.5 h on this machine (15 cores, 48 GB).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1a
+     - The top's first routed read is setup -106.5 ps, hold -108.2 ps and
+       382 slew pins where its global route read +38.6 ps: the slices'
+       port budgets hold only in the ECO rounds, so placement, the tree
+       and global route repair against a kinder target, the first round
+       changes 2,302 nets and a second round of whole rerouting follows.
+     - high
+     - The budgets hold at every stage that repairs timing, with the same
+       procedures (``flow/l2p_top/slice_budget.tcl``): timing-driven
+       placement with the slices' insertion as negative ideal latency on
+       their clock pins (``place_budget.tcl``), the tree stage, and global
+       route's timing repair (``grt.tcl``). The input transition limit is
+       in the views since F1.
+     - COVER_G1A
+   * - G1b
+     - The ECO round judges its repair on global-route estimates (+98.6 ps)
+       that its reroute then misses (-29.3 ps at the next read).
+     - medium
+     - The round's estimate is now also read with the budgets applied, as
+       the next round reads its extraction (``eco.tcl``), so that the two
+       compare like with like. A layer RC fitted from extraction moves the
+       estimates further from it on both levels (correlation record,
+       section 5), so none is set.
+     - COVER_G1B
+   * - G1c
+     - The slice's sign-off, its routed scan simulation, the reset X check
+       and the own scripts ran one after another, though they wait only on
+       the views they read.
+     - medium
+     - ``make signoff`` runs its steps in lanes: the slice's flow beside
+       the reset simulation, the top's flow beside the slice's sign-off,
+       scan simulation and release bars, the top's sign-off beside the
+       checks of the routed databases, then the checks of sign-off's
+       results and the hand-off. Each step's start and end go to
+       ``build/signoff_steps/times.txt``.
+     - COVER_G1C
+   * - G1d
+     - The thread count was a command-line option with a default of 4,
+       while the detailed router's result depends on it.
+     - medium
+     - The Makefile fixes each stage's count: both levels' flows 10, the
+       steps beside them 4, the top's sign-off 14. ``make signoff`` takes
+       no option.
+     - COVER_G1D
+   * - G1e
+     - The top's detailed route needs five passes (12,473 markers after
+       the first, on 44,000 nets), 2.5 times the slice's time for 1.4
+       times its nets.
+     - medium
+     - The router now writes its markers after every pass, and
+       ``scripts/drc_regions.py`` counts them by floorplan region, kind
+       and layer.
+     - COVER_G1E

@@ -211,12 +211,32 @@ proc release_input_budgets {pins} {
   }
 }
 
-# ---- outputs: extra hold uncertainty on the capturing registers ---------------------------
+# ---- outputs: a hold requirement on the capturing data pins -------------------------------
 # An output that changes T ps after the mean meets its budget B (the -min
-# negated) when the hold slack through it is at least T - B. Each capturing
-# register whose path falls short takes T - B + margin as extra hold
-# uncertainty on its clock pin (the largest over the outputs that reach it);
-# hold is the clock's hold uncertainty in the SDC, which a pin setting replaces.
+# negated) when the hold slack through it is at least T - B. Each data pin
+# that captures a path through such an output and falls short takes
+# T - B + margin more hold requirement (the largest over the outputs that
+# reach it), as a set_min_delay to the pin, calibrated like the inputs'
+# path delays so that its required time is its own plus that excess. Until
+# the eighth pass this was extra hold uncertainty on the register's clock
+# pin, which also landed on the register's scan input, so the scan links of
+# the 394 capturing registers took hold buffers that they did not need. The
+# argument hold is kept for the callers; the SDC's hold uncertainty stays.
+# The hold required time at a data pin for one edge of the data, or with no
+# edge given the edge with the least slack, as {edge required}.
+proc endpoint_hold_required {pin {edges {rise fall}}} {
+  set worst ""
+  foreach edge $edges {
+    set arrival [get_property $pin arrival_min_$edge]
+    set slack [get_property $pin slack_min_$edge]
+    if {![budget_timed $arrival] || ![budget_timed $slack]} continue
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $edge [expr {$arrival - $slack}]]
+    }
+  }
+  return [lrange $worst 1 2]
+}
+
 proc apply_output_budgets {hold margin} {
   set extra {}
   foreach entry [budget_pins] {
@@ -242,24 +262,54 @@ proc apply_output_budgets {hold margin} {
       set cell [get_cells -of_objects $end]
       set ref [get_property $cell ref_name]
       if {$ref eq "l2p_slice" || [string match fakeram* $ref]} continue
-      set clock [get_pins -quiet -of_objects $cell -filter "is_clock"]
-      if {$clock eq ""} continue
-      set key [get_full_name $clock]
+      set key [get_full_name $end]
       if {![dict exists $extra $key] || [dict get $extra $key] < $excess} {
         dict set extra $key $excess
       }
     }
   }
-  dict for {pin excess} $extra {
-    set_clock_uncertainty -hold [expr {$hold + $excess}] [get_pins $pin]
+  # Required times are read in three passes, each with one timing update:
+  # as they stand, with a zero path delay, and with the calibrated one.
+  set targets {}
+  dict for {name excess} $extra {
+    lassign [endpoint_hold_required [get_pins $name]] edge required
+    if {$required ne ""} { dict set targets $name [list $edge [expr {$required + $excess}]] }
   }
-  puts [format "slice_budget.tcl: %d capturing registers take up to %.1f ps of extra hold uncertainty" \
-    [dict size $extra] [expr {[dict size $extra] ? [tcl::mathfunc::max {*}[dict values $extra]] : 0}]]
-  return [dict keys $extra]
+  dict for {name target} $targets {
+    set_min_delay 0 -to [get_pins $name]
+  }
+  set fixed {}
+  dict for {name target} $targets {
+    dict set fixed $name [lindex [endpoint_hold_required [get_pins $name] [lindex $target 0]] 1]
+  }
+  set applied {}
+  dict for {name target} $targets {
+    set zero [dict get $fixed $name]
+    if {$zero eq ""} {
+      unset_path_exceptions -to [get_pins $name]
+      continue
+    }
+    set_min_delay [expr {[lindex $target 1] - $zero}] -to [get_pins $name]
+    lappend applied $name
+  }
+  set off 0.0
+  foreach name $applied {
+    lassign [dict get $targets $name] edge target
+    set now [lindex [endpoint_hold_required [get_pins $name] $edge] 1]
+    if {$now ne "" && abs($now - $target) > $off} {
+      set off [expr {abs($now - $target)}]
+    }
+  }
+  if {$off > 1.0} {
+    utl::error FLW 923 [format "slice_budget.tcl: a budget hold requirement is %.1f ps off its target" $off]
+  }
+  puts [format "slice_budget.tcl: %d capturing data pins take up to %.1f ps more hold requirement" \
+    [llength $applied] [expr {[llength $applied] ? [tcl::mathfunc::max {*}[lmap name $applied { dict get $extra $name }]] : 0}]]
+  return $applied
 }
 
 proc release_output_budgets {pins} {
-  if {[llength $pins]} {
-    unset_clock_uncertainty -hold [get_pins $pins]
+  foreach name $pins {
+    unset_path_exceptions -to [get_pins $name]
   }
 }

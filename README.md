@@ -122,19 +122,24 @@ through global placement with its constraint and supply checks, the floorplan an
 check, the bad-input cases of the own checks and of the bench, and `signoff run --early` on both
 levels. `make` builds both levels through placement, and `make model` runs the protocol models.
 
-`make signoff THREADS=8` rebuilds both levels from a clean checkout to GDS and hand-off views (the
-slice with its routed ECO round, the top with two), runs `signoff run` on the slice and then on the
-top (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), and then the project's
-own scripts: the stand-in for the top's drc over the slices' SRAMs and its bad input, flat timing and
-its bad inputs, the target checks, the scan path check, the scan shift
-simulation of both routed levels and the four-state reset simulation. From a clean checkout it
-takes about 8.5 hours at 10 threads: in the sixth and seventh passes the slice took 1.6 h to its
-views, the top's detailed route 88 min and its two ECO rounds 86 and 87 min each (every net routed
-again), the slice's whole sign-off 30 min at 4 threads, the top's 35 min at 14, and the own scripts
-about 12 min. A step's result is "pass" when its command exits 0, and `signoff run` exits 0 on
-SIGNOFF OPEN, so the top's step passes while the top is not signed off; its verdict line says so.
-The ECO rounds take `ECO_KEEP_WIRES=1` to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views and reads each one
-back (integration notes, section 7).
+`make signoff`, with no option, rebuilds both levels from a clean checkout to GDS and hand-off
+views (the slice with its routed ECO round, the top with up to two), runs `signoff run` on each
+level (`SIGNOFF_FLAGS=--record` writes their figures to `runs/signoff.csv`), sign-off's release
+bars on the slice, the project's own scripts (the stand-in for the top's drc over the slices'
+SRAMs and its bad input, flat timing and its bad inputs, the target checks, the scan path check,
+the scan shift simulation of both routed levels, the four-state reset simulation) and `make
+handoff` with its bad inputs. Each stage's thread count is fixed in the Makefile (both levels'
+flows at 10, the steps beside them at 4, the top's sign-off at 14), since the detailed router's result
+depends on it, so the command repeats the recorded figures. The steps run in lanes as their
+inputs allow: the slice's flow beside the reset simulation, the top's flow beside the slice's
+sign-off, scan simulation and release bars, the top's sign-off beside the checks of the routed
+databases. `build/signoff_steps/` holds each step's result, log and start and end times
+(`times.txt`); a step that needs a failed step's result is not run and counts as failed. A step
+passes when its command exits 0, and `signoff run` exits 0 on SIGNOFF OPEN, so the top's step
+passes while the top is not signed off; its verdict line says so. The eighth pass's whole run and
+its stage times are in `runs/2026-12-23-eighth-pass.rst`. The ECO rounds take `ECO_KEEP_WIRES=1`
+to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views
+and reads each one back (integration notes, section 7).
 
 ## Open items
 
