@@ -90,6 +90,44 @@ if {![report_left "threshold swaps"]} {
   exit
 }
 
+# ---- setup by threshold swaps ----------------------------------------------------------------
+# Setup misses that the LVT flavour of cells on their paths closes need no
+# routing either: the eighth pass's first routed read missed setup on two
+# endpoints of u_axi_master by 33.6 ps, and the round's repair closed both
+# with two threshold swaps alone. Every RVT cell on each failing path (at
+# most 100 endpoints, three times) takes its LVT flavour of the same width;
+# with nothing else left the round ends here. (The resizer's own threshold
+# swap stops here with signal 11 in the global router's callback, which has
+# no routes to mark before the incremental global route starts.)
+proc swap_path_cells {block} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {![regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L name]} continue
+      set faster [[ord::get_db] findMaster $name]
+      if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} continue
+      $inst swapMaster $faster
+      incr swapped
+    }
+  }
+  return $swapped
+}
+set setup_swaps 0
+foreach attempt {1 2 3} {
+  if {[sta::worst_slack_cmd max] >= 0} break
+  incr setup_swaps [swap_path_cells $block]
+}
+puts "eco.tcl: $setup_swaps cells on failing setup paths swapped to LVT"
+if {![report_left "setup threshold swaps"]} {
+  write_db $::env(OUT)/6_1_fill.odb
+  exit
+}
+
 # ---- connectivity before the edits ----------------------------------------------------
 # A net is rerouted when any of its pins was added, removed, moved or resized.
 proc net_pins {block} {
