@@ -473,8 +473,21 @@ is 5.5 h on this machine (15 cores, 48 GB).
        placement with the slices' insertion as negative ideal latency on
        their clock pins (``place_budget.tcl``), the tree stage, and global
        route's timing repair (``grt.tcl``). The input transition limit is
-       in the views since F1.
-     - COVER_G1A
+       in the views since F1. The output budgets add their excess to the
+       hold requirement of the capturing data pins, no longer to the
+       registers' clock uncertainty, which also reached their scan inputs.
+       The ECO round closes setup misses by threshold swaps on the failing
+       paths before any repair that needs routing.
+     - Top flow to the first ECO round's analysis, eighth pass, run record
+       of that day, sections 1 and 4. Every budget group within its budget
+       at the first routed read (three outside in the seventh pass), no
+       slew pin, 27 nets changed by the round (2,302). Not met: the read
+       lay 70 ps (setup) and 60 ps (hold) from global route's, so the round
+       still routes. With the data-pin hold requirement the same database
+       reads hold -2.1 ps on one scan link, and eleven swaps bring setup to
+       +11.2 ps. Global route with the data-pin requirement: 1,198 hold
+       buffers (2,706), 227 s of repair (958 s). Not carried through a
+       whole run
    * - G1b
      - The ECO round judges its repair on global-route estimates (+98.6 ps)
        that its reroute then misses (-29.3 ps at the next read).
@@ -484,7 +497,17 @@ is 5.5 h on this machine (15 cores, 48 GB).
        compare like with like. A layer RC fitted from extraction moves the
        estimates further from it on both levels (correlation record,
        section 5), so none is set.
-     - COVER_G1B
+     - Not met. The seventh pass's first round, run again outside the
+       flow with this ``eco.tcl``, reads the same +98.6 ps with the budgets
+       applied, so the gap to -29.3 ps lies in the estimate, not in the
+       budgets. On the eighth pass's first round, the repaired netlist
+       read setup +11.2 ps and hold +5.0 ps on the extracted parasitics
+       that it was repaired on, and +136.6 ps and -35.2 ps on the
+       global-route estimate with the same budgets: the estimate of a
+       routed top misses by 40 to 125 ps, and no per-layer value corrects
+       it (correlation record). The round's estimate is therefore no judge
+       of its result; the next round's extraction is, and none was made
+       in the eighth pass (its reroute was stopped). Open
    * - G1c
      - The slice's sign-off, its routed scan simulation, the reset X check
        and the own scripts ran one after another, though they wait only on
@@ -496,7 +519,11 @@ is 5.5 h on this machine (15 cores, 48 GB).
        checks of the routed databases, then the checks of sign-off's
        results and the hand-off. Each step's start and end go to
        ``build/signoff_steps/times.txt``.
-     - COVER_G1C
+     - Run on stub steps (each step a sleep, two of them failing): the
+       lanes ran in the order above, the steps needing a failed step were
+       not run and were counted failed, the others ran. Started once on the
+       design (eighth pass, section 2) and stopped in the slice's flow, so
+       no whole run has shown the lanes' time
    * - G1d
      - The thread count was a command-line option with a default of 4,
        while the detailed router's result depends on it.
@@ -504,7 +531,10 @@ is 5.5 h on this machine (15 cores, 48 GB).
      - The Makefile fixes each stage's count: both levels' flows 10, the
        steps beside them 4, the top's sign-off 14. ``make signoff`` takes
        no option.
-     - COVER_G1D
+     - Top detailed route at 14 threads against 10: 14.9 against 16.5,
+       24.1 against 25.5 and 18.2 against 18.1 min for its first three
+       passes (eighth pass, section 3); the count is fixed, the figures of
+       a whole run at it are not yet recorded
    * - G1e
      - The top's detailed route needs five passes (12,473 markers after
        the first, on 44,000 nets), 2.5 times the slice's time for 1.4
@@ -513,4 +543,12 @@ is 5.5 h on this machine (15 cores, 48 GB).
      - The router now writes its markers after every pass, and
        ``scripts/drc_regions.py`` counts them by floorplan region, kind
        and layer.
-     - COVER_G1E
+     - Read on the eighth pass's top (section 3): 83% of the first
+       report's 1,165 markers lie inside the spine, 10% in the north
+       header, 7% along the slices' pin edges, none in the channels; M2
+       end-of-line keep-out and M3 spacing everywhere, no tile of 10 um
+       over 33. The markers follow the density of small cells (2.4 per um2
+       in the spine, 1.2 in the header); the data-pin hold requirement
+       removes 1,500 of the 3,100 hold buffers that the budgets added. A
+       lower placement density or detailed-placement padding in the spine
+       was not tried. Open

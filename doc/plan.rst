@@ -757,10 +757,13 @@ stage that repairs timing, with the procedures of
   input pin are timed from the slice's views (``flow/l2p_top/slice_mean.tcl``).
 - An input of a budget group whose budget asks more than the model gets a
   ``set_max_delay`` to the pin, calibrated so that its required time is the
-  budget less 5 ps; an output whose figure misses its minimum puts the
-  shortfall plus 10 ps as extra hold uncertainty on the capturing
-  registers. Repair runs with both, which are then taken off, so that no
-  later step or report sees them.
+  budget less 5 ps; an output whose figure misses its minimum adds the
+  shortfall plus 10 ps to the hold requirement of the data pins that
+  capture it (a ``set_min_delay`` to each pin, calibrated the same way;
+  until the eighth pass it was extra hold uncertainty on the capturing
+  registers' clock pins, which also reached their scan inputs). Repair
+  runs with both, which are then taken off, so that no later step or
+  report sees them.
 - Timing-driven placement holds the input budgets with the clocks still
   ideal: each slice clock pin takes the slice's insertion delay, negated,
   as ideal latency, since the tree stage brings the slice's registers

@@ -471,6 +471,36 @@ is named in the last column.
      - pass
      - 5,424.6
      - ``2026-12-23-seventh-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - eighth pass, trial: budgets from placement on, global route (11 threads, estimate, budgets taken off)
+     - +36.4
+     - 0
+     - +11.5
+     - 0
+     - \-
+     - \-
+     - ``2026-12-23-eighth-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - eighth pass, the same trial routed (14 threads): first ECO round's read, extracted, budgets within 15 ps applied
+     - -33.6
+     - -66.1
+     - -49.0
+     - \-
+     - 0
+     - \-
+     - ``2026-12-23-eighth-pass.rst``
+   * - l2p_top
+     - e19e2da
+     - eighth pass, trial: output budgets on the data pins, global route (10 threads, estimate, budgets taken off)
+     - +35.2
+     - 0
+     - +12.0
+     - 0
+     - \-
+     - \-
+     - ``2026-12-23-eighth-pass.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -26,9 +26,20 @@ the four-state reset simulation (36 of 36). `make handoff` reads back every view
 (34 of 34 and 31 of 31, `runs/handoff.txt`), and each damaged view of `tests/cases/` fails its
 read-back. The steps ran as separate make targets over two sessions, not as one `make signoff`.
 
-Since commit d8c116e, after that pass, the flow gives the views' input pins the kit's 320 ps
-transition limit and repairs the top to it in its tree stage (design review F1); judged at the top's global route only
-(record, section 5), so no figure of this README comes from that flow yet.
+**The flow has changed since that pass, and no whole run of the changed flow exists.** Since
+commit d8c116e the views give the slices' input pins the kit's 320 ps transition limit and the
+top's tree stage repairs to it (design review F1). Since the eighth pass (record
+`runs/2026-12-23-eighth-pass.rst`, design review G1) the slices' port budgets hold at every stage
+of the top that repairs timing, from timing-driven placement on; the output budgets are hold
+requirements on the capturing data pins; the top's ECO round closes setup misses by threshold
+swaps before any repair that needs routing; every stage's thread count is fixed in the Makefile;
+and `make signoff` runs its steps in lanes and adds the slice's release bars and the hand-off. On
+the eighth pass's trial of the top (the sixth pass's slice, the seventh pass's floorplan), every
+budget was within at the first routed read, with no slew pin, and the first ECO round changed 27
+nets where the seventh pass's changed 2,302. These were judged through the first ECO round's
+analysis only: no layout of this README's tables comes from the changed flow, and one `make
+signoff` from a clean checkout has not yet run to its end (the eighth pass's was stopped in the
+slice's flow, record section 2).
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10).
@@ -136,8 +147,10 @@ sign-off, scan simulation and release bars, the top's sign-off beside the checks
 databases. `build/signoff_steps/` holds each step's result, log and start and end times
 (`times.txt`); a step that needs a failed step's result is not run and counts as failed. A step
 passes when its command exits 0, and `signoff run` exits 0 on SIGNOFF OPEN, so the top's step
-passes while the top is not signed off; its verdict line says so. The eighth pass's whole run and
-its stage times are in `runs/2026-12-23-eighth-pass.rst`. The ECO rounds take `ECO_KEEP_WIRES=1`
+passes while the top is not signed off; its verdict line says so. No run of it from a clean
+checkout has ended yet. By the stage times of the sixth to eighth passes at 10 threads it takes
+about 6.3 h when the top's first ECO round routes every net again and its second needs no
+routing, and about 4.9 h when neither round routes (record of the eighth pass, section 8). The ECO rounds take `ECO_KEEP_WIRES=1`
 to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views
 and reads each one back (integration notes, section 7).
 
@@ -165,20 +178,26 @@ Open:
   `make blackbox-drc` stands in for it and passes, and it fails on its bad input
   `tests/cases/blackbox_drc_offrail.txt`. While the row stands the top cannot be signed off, and
   `signoff run --release` of the top cannot pass;
-- one `make signoff` from a clean checkout as one invocation: the stage times of the sixth and
-  seventh passes add to about 8.5 h at 10 threads, longer than a session; the passes so far ran
-  its steps as separate make targets;
+- one `make signoff` from a clean checkout within 5.5 h (design review G1): not shown. The
+  eighth pass's run was stopped in the slice's flow once its pace (14 threads, a shared machine)
+  put its end far beyond that; the flow now runs at 10 threads, and the estimate is 6.3 h with
+  one whole reroute of the top and 4.9 h with none (record of the eighth pass, section 8). On the
+  eighth pass's trial the first routed read still missed setup by 33.6 ps on two endpoints, which
+  threshold swaps now close without routing, and hold by 2.1 ps on one scan link (with the
+  data-pin hold requirement), which still needs a buffer and so a reroute;
 - the ECO rounds are not incremental (C9, not met after four attempts): a route of the changed
   nets alone now passes where it stopped, once the nets that `flow/lib/split_pins.tcl` lists are
   unrouted too, but each pass of the detailed router costs as much as a whole route's, so the
   rounds route every net again (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass,
-  section 3);
-- the transition limit at the slices' inputs in the top's tree and route stages (F1): in the flow
-  since the seventh pass, judged at global route only (0 slice pins over 320 ps, no overflow,
-  setup +38.6 ps); no top has been routed and signed off with it;
-- release 1.0: not run, since the top is not signed off and a clean `make signoff` does not fit in
-  a session. The slice alone passes sign-off's release bars on this pass's database (`signoff run
-  --release`, SIGNOFF PASS, record section 6).
+  section 3, and eighth pass, section 7);
+- the transition limit at the slices' inputs (F1) and the budgets at every stage (G1a): in the
+  flow, judged through the top's first ECO round's analysis (0 slew pins, every budget within);
+  no top has been routed to the end and signed off with them;
+- release 1.0: not made. It needs the run above; the top stays SIGNOFF OPEN on its `tool:` row
+  of `drc` alone, which by the project's rules does not stop a release (`make blackbox-drc` stands
+  in), and `signoff run --release` runs on the slice (now a step of `make signoff`). The slice
+  alone passes sign-off's release bars on the seventh pass's database (record of that pass,
+  section 6).
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -201,7 +220,15 @@ Open:
   the router with DRT-1231 until the nets with wire points inside pins were unrouted as well
   (`flow/lib/split_pins.tcl`); with them, the slice's route in the sixth pass's probe ran to 0
   violations (setup +10.1 ps, hold +7.0 ps by the flow's timer) but took the same 5.8 h of
-  processor time as a whole route, and it has not been carried through to sign-off.
+  processor time as a whole route, and it has not been carried through to sign-off. On the
+  eighth pass's top, with 27 changed nets, the kept-wire route took 21.7 and 20.6 min for its
+  first two passes and still stood at 1,930 markers, where the whole route had 1,165 after the
+  same time.
+- The lanes of `make signoff` were run on stub steps (outside the repository) and once on the
+  design, stopped in the slice's flow; no whole run has shown them.
+- `scripts/drc_regions.py` takes the floorplan's regions as fixed figures from
+  `flow/l2p_top/config.mk` and `macros.tcl`, not from the database; it is a report, and its bad
+  input (`tests/cases/drc_regions_unread.rpt`) checks only that it refuses a line it cannot read.
 - `flow/lib/split_pins.tcl` has no bad-input case in `tests/cases/`, since it needs a routed
   database, which CI does not build; its list was compared with a separately written probe on one
   routed slice (44 pins on 42 nets in both) and held the pin of the reproduced DRT-1231 stop.
@@ -219,8 +246,12 @@ Open:
 - The top's clock leaf swap names its register in `flow/l2p_top/clock_swaps.txt` by its name in the
   routed database; a rebuild that routes the tree differently stops that stage (FLW-930) rather
   than skip it, and the list was chosen from sign-off's report of one run.
-- The top's ECO stage gives the capturing registers of slice outputs extra hold uncertainty, which
-  also lands on their scan-in paths, so those take hold buffers that they do not need.
+- Until the eighth pass the top's ECO stage gave the capturing registers of slice outputs extra
+  hold uncertainty, which also landed on their scan-in paths, so those took hold buffers that they
+  did not need; the signed-off layouts of the seventh pass carry them. The flow now puts the
+  requirement on the capturing data pins (eighth pass, section 6), which no finished top has yet.
+- The top's placement with the input budgets sets each slice clock pin's ideal latency from the
+  first point of the slice's SS insertion table (no transition), one figure for all four slices.
 - The flow's estimates differ from extraction by up to 60 ps at the top's worst endpoints; a layer
   RC fitted from extraction made them worse and was not adopted (`runs/2026-12-21-correlation.rst`).
 - The top's flow adds `set_false_path -setup` from `scan_en` and `test_mode` after the tree (its
