@@ -21,7 +21,7 @@ seventh pass). Runs, in order:
    with the output budgets as hold requirements on the capturing data pins
    (commit 6d83d04's flow files, a worktree and build folder of its own,
    10 threads; section 5), then through detailed routing and the first
-   ECO round's analysis (section 7).
+   ECO round's analysis (section 9).
 5. Trial 1's first ECO round with the unchanged wires kept
    (``ECO_KEEP_WIRES=1``, 10 threads; section 6).
 6. Trial 4's tree stage with 20 ps of hold margin instead of 12 (section
@@ -261,6 +261,15 @@ the whole route, and a round that needs any routing costs a whole detailed
 route. Where the 2,394 markers of the first pass lie was not read (the
 router writes no report for pass 0).
 
+7 CI trial
+==========
+
+``.ci/run`` on a fresh clone of commit 09d8703 with an empty HOME, at
+``nice 5`` beside trial 4's detailed route: 9 of 9 passed, 10:34:46 to
+11:04:11 (29.4 min). A first trial of commit 2b49f05 was stopped after 16
+minutes, since it slowed the whole run of section 2. The later commits
+change documents and records only.
+
 8 What one make signoff takes now
 =================================
 
@@ -297,3 +306,30 @@ the second finds nothing, and 292 min (4.9 h) when the first round's
 threshold swaps leave nothing to route. A second whole reroute adds 86 min
 (7.7 h). The 5.5 h target needs a first round without routing, or a
 detailed route that is about 45 minutes shorter.
+
+9 Trial 4 routed, stopped
+=========================
+
+Trial 4's global route (output budgets on the data pins) was detailed at
+10 threads from 10:42, beside the CI trial of section 7 and, until 10:55,
+the hold-margin copy of section 5. Its first pass took 18.8 min (13,586
+markers), and the marker report after pass 1 held 1,368 markers (88% inside
+the spine, 7% in the north header, 5% along the slices' pin edges, the same
+kinds as trial 1's); the router's log read 778 after the next pass. The
+route was stopped at 12:21 so that this pass could land within its
+session, before it finished, so no routed read of this flow exists.
+
+10 Not run, and open
+====================
+
+- No ``make signoff`` from a clean checkout ran to its end; G1's 5.5 h is
+  not shown. The estimate of section 8 is arithmetic on stage times.
+- No top of the changed flow was finished, extracted by sign-off or signed
+  off; no figure of the README's target table comes from it.
+- G1b: no extraction after an ECO round of the changed flow.
+- G1e: the cause found (cell density in the spine) was not acted on beyond
+  the hold buffers that section 5 removes; lower placement density and
+  detailed-placement padding were not tried.
+- The lanes of ``make signoff`` ran on stub steps only (a scratch Makefile
+  outside the repository) and, on the design, up to the slice's flow.
+- Release 1.0 was not made.
