@@ -312,12 +312,13 @@ detailed route that is about 45 minutes shorter.
 
 Trial 4's global route (output budgets on the data pins) was detailed at
 10 threads from 10:42, beside the CI trial of section 7 and, until 10:55,
-the hold-margin copy of section 5. Its first pass took 18.8 min (13,586
-markers), and the marker report after pass 1 held 1,368 markers (88% inside
-the spine, 7% in the north header, 5% along the slices' pin edges, the same
-kinds as trial 1's); the router's log read 778 after the next pass. The
-route was stopped at 12:21 so that this pass could land within its
-session, before it finished, so no routed read of this flow exists.
+the hold-margin copy of section 5. Its passes took 18.8, 27.0, 18.3 and
+13.2 min (13,586, 1,368, 778 and 32 markers), then 3.3, 2.1 and 2.2 min
+(12, 4 and 4). The report after pass 1 put 88% of its markers inside the
+spine, 7% in the north header and 5% along the slices' pin edges, the same
+kinds as trial 1's. The route was stopped at 12:21 with 4 markers left, so
+that this pass could land within its session; no routed read of this flow
+exists.
 
 10 Not run, and open
 ====================
