@@ -269,6 +269,16 @@ check-cases: $(call stamps,l2p_slice)/place.done
 	  && { echo "drc_regions.py read a damaged marker report"; exit 1; } \
 	  || grep -q "drc_regions_unread.rpt:5: unread line" $(BUILD)/flow/cases/drc_regions.log
 	@echo "drc_regions.py fails on tests/cases/drc_regions_unread.rpt, as it must"
+	@$(PYTHON_EXE) scripts/signoff_summary tests/cases/signoff_steps_open views-slice signoff-slice signoff-top \
+	  --level signoff-slice=l2p_slice --level signoff-top=l2p_top > $(BUILD)/flow/cases/signoff_open.log 2>&1 \
+	  && { echo "signoff_summary signed off a level that is open"; exit 1; } \
+	  || { grep -q "^not signed off: l2p_top (signoff-top: SIGNOFF OPEN, drc)" $(BUILD)/flow/cases/signoff_open.log && \
+	       grep -q "^signed off: l2p_slice" $(BUILD)/flow/cases/signoff_open.log; }
+	@$(PYTHON_EXE) scripts/signoff_summary tests/cases/signoff_steps_noverdict signoff-slice signoff-top \
+	  --level signoff-slice=l2p_slice --level signoff-top=l2p_top > $(BUILD)/flow/cases/signoff_noverdict.log 2>&1 \
+	  && { echo "signoff_summary passed a level step without a verdict line"; exit 1; } \
+	  || grep -q "^signoff-top  *fail (0 verdict lines in the log)" $(BUILD)/flow/cases/signoff_noverdict.log
+	@echo "signoff_summary fails on tests/cases/signoff_steps_open and signoff_steps_noverdict, as it must"
 
 # ---- own scripts ------------------------------------------------------------------
 SLICE_PLACED := $(call results,l2p_slice)/3_place.odb
@@ -475,6 +485,9 @@ after_flat-cases              := flat-timing
 needs_handoff                 := signoff-top
 needs_handoff-cases           := signoff-top
 after_handoff-cases           := handoff
+# `signoff run` exits 0 on SIGNOFF OPEN, so the summary reads each level's
+# verdict line and fails unless every level is signed off.
+SIGNOFF_LEVELS := --level signoff-slice=l2p_slice --level release-slice=l2p_slice --level signoff-top=l2p_top
 step_result = $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .result,$(1)))
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_result,$(step)): $(call step_result,$(needs_$(step)) $(after_$(step)))))
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_result,$(step)): NEEDS := $(call step_result,$(needs_$(step)))))
@@ -494,9 +507,7 @@ $(SIGNOFF_DIR)/%.result:
 signoff:
 	@rm -rf $(SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory -j4 $(call step_result,$(SIGNOFF_STEPS))
-	@cd $(SIGNOFF_DIR) && for step in $(SIGNOFF_STEPS); do echo "$$(cat $$step.result): $$step"; done
-	@cd $(SIGNOFF_DIR) && echo "$$(grep -l '^pass' *.result | wc -l) passed, $$(grep -L '^pass' *.result | wc -l) failed"
-	@! grep -L '^pass' $(SIGNOFF_DIR)/*.result | grep -q .
+	@$(PYTHON_EXE) scripts/signoff_summary $(SIGNOFF_DIR) $(SIGNOFF_STEPS) $(SIGNOFF_LEVELS)
 
 .PHONY: blackbox-drc blackbox-cases reset-xcheck scan-shift-slice flat-timing flat-cases check-targets targets-cases cell-growth \
         check-scan-paths own-cases ci-physical \
