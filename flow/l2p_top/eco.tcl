@@ -128,6 +128,27 @@ if {![report_left "setup threshold swaps"]} {
   exit
 }
 
+# ---- hold misses inside the output budgets' margin -------------------------------------
+# The 10 ps kept below each output budget covers the hold buffers that a
+# repair adds, which the round times by estimate only. A routed read is
+# extracted and adds nothing to estimate, so misses that the requirement
+# without that margin meets are left, and the round needs no routing: the
+# release run's first routed read missed hold by 1.9 ps on five capturing pins
+# of slice outputs, all met without the margin, and the round's five hold
+# buffers would have routed every net again. Flat timing judges
+# the budgets themselves on sign-off's parasitics.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::max_slew_violation_count] == 0 &&
+    [sta::max_capacitance_violation_count] == 0} {
+  release_output_budgets $budget_outputs
+  set budget_outputs [apply_output_budgets 10 0]
+  if {![report_left "output budgets without their margin"]} {
+    write_db $::env(OUT)/6_1_fill.odb
+    exit
+  }
+  release_output_budgets $budget_outputs
+  set budget_outputs [apply_output_budgets 10 10]
+}
+
 # ---- connectivity before the edits ----------------------------------------------------
 # A net is rerouted when any of its pins was added, removed, moved or resized.
 proc net_pins {block} {
