@@ -487,7 +487,13 @@ is 5.5 h on this machine (15 cores, 48 GB).
        reads hold -2.1 ps on one scan link, and eleven swaps bring setup to
        +11.2 ps. Global route with the data-pin requirement: 1,198 hold
        buffers (2,706), 227 s of repair (958 s). Not carried through a
-       whole run
+       whole run. Release run (run record of that name, sections
+       2 and 3): every group within at the first routed read, no slew
+       pin; setup +6.5 ps against global route's +35.2 ps (28.7 ps apart,
+       not within 20), hold -1.9 ps with the budgets on five capturing pins
+       of slice outputs, met without the round's 10 ps margin, so since
+       commit 64442ae the round ends there without routing. Open for the
+       setup gap
    * - G1b
      - The ECO round judges its repair on global-route estimates (+98.6 ps)
        that its reroute then misses (-29.3 ps at the next read).
@@ -507,7 +513,8 @@ is 5.5 h on this machine (15 cores, 48 GB).
        routed top misses by 40 to 125 ps, and no per-layer value corrects
        it (correlation record). The round's estimate is therefore no judge
        of its result; the next round's extraction is, and none was made
-       in the eighth pass (its reroute was stopped). Open
+       in the eighth pass (its reroute was stopped). Open. The release
+       run's rounds repaired nothing, so it gives no estimate to judge
    * - G1c
      - The slice's sign-off, its routed scan simulation, the reset X check
        and the own scripts ran one after another, though they wait only on
@@ -523,7 +530,10 @@ is 5.5 h on this machine (15 cores, 48 GB).
        lanes ran in the order above, the steps needing a failed step were
        not run and were counted failed, the others ran. Started once on the
        design (eighth pass, section 2) and stopped in the slice's flow, so
-       no whole run has shown the lanes' time
+       no whole run has shown the lanes' time. Release run: the lanes
+       ran on the design to the top's first ECO round (the slice's
+       sign-off, scan simulation and release bars beside the top's flow),
+       and the remaining steps by the same rules after the stop
    * - G1d
      - The thread count was a command-line option with a default of 4,
        while the detailed router's result depends on it.
@@ -534,7 +544,9 @@ is 5.5 h on this machine (15 cores, 48 GB).
      - Top detailed route at 14 threads against 10: 14.9 against 16.5,
        24.1 against 25.5 and 18.2 against 18.1 min for its first three
        passes (eighth pass, section 3); the count is fixed, the figures of
-       a whole run at it are not yet recorded
+       a whole run at it are not yet recorded. Release run: every
+       stage at its fixed count; the slice's figures repeat the sixth
+       pass's to the digit
    * - G1e
      - The top's detailed route needs five passes (12,473 markers after
        the first, on 44,000 nets), 2.5 times the slice's time for 1.4
@@ -551,4 +563,41 @@ is 5.5 h on this machine (15 cores, 48 GB).
        in the spine, 1.2 in the header); the data-pin hold requirement
        removes 1,500 of the 3,100 hold buffers that the budgets added. A
        lower placement density or detailed-placement padding in the spine
-       was not tried. Open
+       was not tried. Open. The release run's first pass: 88.1% inside the
+       spine, unchanged
+   * - G2
+     - No top has been routed and signed off with the views' 320 ps input
+       transition limit (F1) and the tree-stage repair to it; every figure
+       of the README comes from layouts built before them.
+     - high
+     - The release run builds both levels with them from a clean checkout,
+       and sign-off's ``electrical`` of the top judges the slices' input
+       pins against the views' limit.
+     - Release run (run record of that name, section 4): SIGNOFF OPEN on
+       the drc ``tool:`` row alone, ``electrical`` 13 of 13 with the
+       slices' input pins judged, flat timing 58 of 58. Built from a
+       clean checkout, resumed after a stop in the top's first ECO round
+   * - G3
+     - ``make signoff`` marked a step passed when its command exited 0,
+       and ``signoff run`` exits 0 on SIGNOFF OPEN, so its summary read
+       "pass" for a level that is not signed off.
+     - medium
+     - ``scripts/signoff_summary`` prints each level step with its verdict
+       line, names the levels that are signed off and those that are not
+       with their open checks, and fails unless every level is signed off.
+       A level step whose log holds no verdict line fails.
+     - ``make check-cases``: the summary fails on
+       ``tests/cases/signoff_steps_open`` (the top OPEN on ``drc``) and on
+       ``tests/cases/signoff_steps_noverdict``; a copy of the script that
+       took OPEN for signed off was caught by the first case. Release run:
+       the summary read the run's step folder after its last step and
+       named l2p_top not signed off (section 4)
+   * - G4
+     - Sign-off's ``drc`` runs the deck on the windows that it draws (245 of
+       the top's 1,221), so a pass can be read as a check of the whole die.
+     - low
+     - The README's DRC row and the integration notes give the windows
+       that each level's run covered.
+     - Release run's ``drc`` notes: 45 of 221 windows (slice), 245 of
+       1,221 (top), now in the README's DRC row and the integration notes,
+       section 1

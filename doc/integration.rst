@@ -20,6 +20,15 @@ slice), and can interleave R beats of different IDs. The block presents the
 AW and W of a write-through in the same cycle and never stalls R or B outside
 reset.
 
+The slice is signed off (SIGNOFF PASS, with sign-off's release bars). The
+top is not: its sign-off is open on ``drc`` alone, over two SRAMs of a
+slice that the check draws without layout, where the project's own check
+finds every marker inside the SRAMs' supply pins (release run, record
+``runs/2026-12-23-release.rst``). Sign-off's ``drc`` runs the deck on the
+windows that it draws, not on the whole die: 45 of the slice's 221 windows
+and 245 of the top's 1,221 in that run. A DRC pass of either level is
+therefore a check of those windows only.
+
 2 Clocks and resets
 ===================
 
@@ -265,25 +274,24 @@ since the kit's SRAM views carry no power of their own.
 Flat timing (``scripts/flat_timing``) reads sign-off's netlists and
 extracted SPEF of both levels, with each slice copy in its placed context,
 and times them one corner and mode a session. The table gives the worst
-slack in picoseconds from the seventh pass: the signed-off slice and the
-top's second ECO round with its clock leaf swap (``runs/flat_timing.txt``,
-record ``runs/2026-12-23-seventh-pass.rst``; the fifth pass gave the same
-lines). No release run exists.
+slack in picoseconds from the release run: the slice and the top built
+from a clean checkout, the top's ECO rounds with the clock leaf swap
+(``runs/flat_timing.txt``, record ``runs/2026-12-23-release.rst``).
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top
 =====  ======  ==========  ==========  ==========  ==========  ==========
-func   SS      +18.3       +19.2       +18.8       +18.9       +34.6
-func   FF      hold +6.3   hold +6.9   hold +6.7   hold +6.9   hold +4.1
-shift  SS      +6,518      +6,488      +6,366      +6,366      +940
-shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +4.1
+func   SS      +18.2       +19.2       +18.8       +19.0       +6.5
+func   FF      hold +6.3   hold +7.1   hold +6.7   hold +6.9   hold 0.0
+shift  SS      +6,516      +6,492      +6,383      +6,365      +942
+shift  FF      hold +9.0   hold +9.0   hold +9.0   hold +9.0   hold +1.9
 =====  ======  ==========  ==========  ==========  ==========  ==========
 
 Against the version-2 budgets every input and output group is met in every
-context. Closest inputs at SS: ``dir_fill`` 603.4 ps against 616
-(``u_slice_sw/fill_data[67]``), ``ctl_in`` 450.7 against 460
-(``u_slice_sw/inval_ns[1]``), ``req`` 555.2 against 575 and ``req_valid``
-331.3 against 351 (both ``u_slice_se``). Closest outputs, as hold past the
-slice mean at FF: ``dir_axi`` -25.9 ps against -40
-(``u_slice_sw/wt_data[12]``), ``rsp`` -37.8 against -48 and ``ctl_out``
--29.6 against -51.
+context. Closest inputs at SS: ``dir_fill`` 549.3 ps against 616
+(``u_slice_sw/fill_data[74]``), ``ctl_in`` 399.4 against 460
+(``u_slice_se/inval_by_ns``), ``req`` 480.0 against 575
+(``u_slice_se/req_page[8]``) and ``req_valid`` 276.8 against 351
+(``u_slice_sw/req_valid``). Closest outputs, as hold past the slice mean at
+FF: ``rsp`` -39.9 ps against -48 (``u_slice_ne/rsp_data[5]``), ``dir_axi``
+-29.3 against -40 and ``ctl_out`` -31.0 against -51.

@@ -8,38 +8,30 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the seventh pass (second ECO round and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the release run (ECO rounds and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
-**The slice is signed off; the top is not, on one `tool:` row of sign-off's `drc` alone.** The
-latest whole run of both levels is the seventh pass (record `runs/2026-12-23-seventh-pass.rst`,
-flow of commit ad8a768, the slice's layout and views as the sixth pass built them with the flow of
-commit cff2890): **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps,
-`runs/l2p_slice_signoff.txt`) and **SIGNOFF OPEN l2p_top** (28 checks pass, setup +34.6 ps, hold
-+4.1 ps; `drc` open only on its `tool:` row, 186 markers where the slice's SRAMs, which have no
-layout, would cover them; `runs/l2p_top_signoff.txt`). In the same pass every own script of
-`make signoff` passes: the stand-in for that drc row and its bad input, flat timing (58 of 58,
-`runs/flat_timing.txt`) and its bad inputs, the target checks (17 of 17) and their bad inputs, the
-scan path check and the routed scan shift simulation of both levels (4 of 4 and 22 of 22), and
-the four-state reset simulation (36 of 36). `make handoff` reads back every view of both levels
-(34 of 34 and 31 of 31, `runs/handoff.txt`), and each damaged view of `tests/cases/` fails its
-read-back. The steps ran as separate make targets over two sessions, not as one `make signoff`.
+**The slice is signed off; the top is not, on one `tool:` row of sign-off's `drc` alone. Release
+1.0 is not made.** The latest whole build of both levels is the release run (record
+`runs/2026-12-23-release.rst`): `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+5114a49 with an empty build folder, stopped after 4 h 47 min in the top's first ECO round, whose
+five hold buffers would have routed every net again, and resumed with the fix of commit 64442ae
+(the round needs no routing for hold misses inside the output budgets' margin) by the same step
+rules, from the top's routed database. It is a whole build from a clean checkout, but not one
+invocation, so it is not the release.
 
-**The flow has changed since that pass, and no whole run of the changed flow exists.** Since
-commit d8c116e the views give the slices' input pins the kit's 320 ps transition limit and the
-top's tree stage repairs to it (design review F1). Since the eighth pass (record
-`runs/2026-12-23-eighth-pass.rst`, design review G1) the slices' port budgets hold at every stage
-of the top that repairs timing, from timing-driven placement on; the output budgets are hold
-requirements on the capturing data pins; the top's ECO round closes setup misses by threshold
-swaps before any repair that needs routing; every stage's thread count is fixed in the Makefile;
-and `make signoff` runs its steps in lanes and adds the slice's release bars and the hand-off. On
-the eighth pass's trial of the top (the sixth pass's slice, the seventh pass's floorplan), every
-budget was within at the first routed read, with no slew pin, and the first ECO round changed 27
-nets where the seventh pass's changed 2,302. These were judged through the first ECO round's
-analysis only: no layout of this README's tables comes from the changed flow, and one `make
-signoff` from a clean checkout has not yet run to its end (the eighth pass's was stopped in the
-slice's flow, record section 2).
+In that run: **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps,
+`runs/l2p_slice_signoff.txt`), which also passes sign-off's release bars (`--release`), and
+**SIGNOFF OPEN l2p_top** (28 checks pass, setup +6.5 ps, hold +0.03 ps; `drc` open only on its
+`tool:` row, the same 186 markers where the slice's SRAMs, which have no layout, would cover them;
+`runs/l2p_top_signoff.txt`). Every own script of `make signoff` passes: the stand-in for that drc
+row and its bad input, flat timing (58 of 58, `runs/flat_timing.txt`) and its bad inputs, the
+target checks (17 of 17) and their bad inputs, the scan path check and the routed scan shift
+simulation of both levels (4 of 4 and 22 of 22), the four-state reset simulation (36 of 36), and
+`make handoff` (34 of 34 and 31 of 31, `runs/handoff.txt`) with its damaged views. This is the
+first top routed and signed off with the slices' 320 ps input transition limit (design review F1,
+G2) and the slices' budgets at every stage (G1a).
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10).
@@ -47,10 +39,10 @@ The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset s
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "seventh" is `runs/2026-12-23-seventh-pass.rst`: the slice's whole sign-off
-of its ECO variant and the top's second ECO round with the clock leaf swap (variant `swap`) with
-its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`
-(flow of commit ad8a768). "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "release" is `runs/2026-12-23-release.rst`: both levels built from a clean
+checkout of commit 5114a49 by `make signoff`, the top's ECO rounds resumed with the flow of
+commit 64442ae, with both sign-off runs, flat timing on sign-off's parasitics and every other step
+of `make signoff`. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -61,31 +53,31 @@ SRAMs rest on their typical-only model, so they are estimates.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | seventh |
-| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | seventh |
-| core clock, top | 1176 ps at SS | setup +34.6 ps, the worse of both modes | met | seventh |
-| hold, top | 0 ps, every corner and mode | +4.1 ps at FF | met | seventh |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 55.9 ps, clocks 16 of 16 | met | seventh |
-| clock slew, slice | 60 ps at TT | 44.8 ps (top 51.0 ps) | met | seventh |
-| data slew, top | 320 ps | no pin over (worst 265.4 ps); the slices' input pins too, by sign-off's `electrical` with the views' input limit (record, section 5) | met | seventh |
+| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | release |
+| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | release |
+| core clock, top | 1176 ps at SS | setup +6.5 ps, the worse of both modes | met | release |
+| hold, top | 0 ps, every corner and mode | +0.03 ps at FF | met | release |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 19.8 ps, clocks 16 of 16 | met | release |
+| clock slew, slice | 60 ps at TT | 44.8 ps (top 55.0 ps) | met | release |
+| data slew, top | 320 ps | no pin over (worst 314.5 ps at SS); the slices' input pins too, by sign-off's `electrical` with the views' input limit | met | release |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench |
-| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 132,635 placed (within 10% of the plan) | met against the plan | seventh |
+| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 133,208 placed (within 10% of the plan), 173,451 final | met against the plan | release |
 | SRAM macros | 37 | 37 | met | third |
 | slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | third |
 | top outline | at most 116,450 um2 | 116,440 um2 | met | third |
 | channels between slices | at most 10 um, plain | 7.97 um, no cells | met | third |
 | SLVT share | at most 25% per level | 0% at both levels | met | third |
 | routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
-| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | seventh |
-| DRC and LVS | no class beyond a stock block's | slice passes both; top lvs passes, drc 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | seventh |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | seventh |
-| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | seventh |
-| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | seventh |
-| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | seventh (sign-off `mutants`) |
-| flat timing, four contexts | no negative slack after one rebudget | setup +18.3 ps or more and hold +6.3 ps or more in every slice context, top +34.6 and +4.1 ps; every budget met (58 of 58) | met | seventh |
+| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | release |
+| DRC and LVS | no class beyond a stock block's | slice passes both (drc on 45 of its 221 windows, as sign-off draws them); top lvs passes, drc on 245 of 1,221 windows: 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | release |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | release |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | release |
+| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | release |
+| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | release (sign-off `mutants`) |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.2 ps or more and hold +6.3 ps or more in every slice context, top +6.5 and 0.0 ps; every budget met (58 of 58) | met | release |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -145,14 +137,25 @@ depends on it, so the command repeats the recorded figures. The steps run in lan
 inputs allow: the slice's flow beside the reset simulation, the top's flow beside the slice's
 sign-off, scan simulation and release bars, the top's sign-off beside the checks of the routed
 databases. `build/signoff_steps/` holds each step's result, log and start and end times
-(`times.txt`); a step that needs a failed step's result is not run and counts as failed. A step
-passes when its command exits 0, and `signoff run` exits 0 on SIGNOFF OPEN, so the top's step
-passes while the top is not signed off; its verdict line says so. No run of it from a clean
-checkout has ended yet. By the stage times of the sixth to eighth passes at 10 threads it takes
-about 6.3 h when the top's first ECO round routes every net again and its second needs no
-routing, and about 4.9 h when neither round routes (record of the eighth pass, section 8). The ECO rounds take `ECO_KEEP_WIRES=1`
+(`times.txt`); a step that needs a failed step's result is not run and counts as failed. Its last
+lines (`scripts/signoff_summary`) give each level's verdict line and say which levels are signed
+off and which are not, with their open checks; it exits non-zero unless every step passed and every
+level is signed off, so while the top's drc row is open it ends with "not signed off: l2p_top".
+No invocation has yet run to its end: the release run was stopped in the top's first ECO round and
+its remaining steps run by the same rules (record of the release run). By that run's stage times
+one invocation of commit 64442ae takes about 5.4 h on this machine with nothing beside it, and the
+top's ECO rounds need no routing when only hold misses inside the output budgets' margin are left
+(record, sections 3 and 5). The ECO rounds take `ECO_KEEP_WIRES=1`
 to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views
 and reads each one back (integration notes, section 7).
+
+## Releases
+
+No release has been made. Release 1.0 will name the commit of the first `make signoff` that runs
+as one invocation from a clean checkout to its end, with the slice SIGNOFF PASS and its release
+bars passed, and the top SIGNOFF PASS or OPEN on the drc `tool:` row alone (`make blackbox-drc`
+standing in). The release run of commit 5114a49 met every condition but the one invocation
+(`runs/2026-12-23-release.rst`).
 
 ## Open items
 
@@ -171,33 +174,33 @@ Also closed in the seventh pass: the top's hand-off read-back with the ICG Liber
 31), the top's routed scan shift simulation and scan path check, `flat-cases`, `targets-cases`,
 `blackbox-drc` and `handoff-cases` on a finished top (record, section 4).
 
+Closed in the release run (record `runs/2026-12-23-release.rst`): the first top routed and
+signed off with the views' input transition limit and the slices' budgets at every stage (F1,
+G1a, G2; every budget group within at the first routed read, no slew pin, SIGNOFF OPEN on the drc
+row alone, flat timing 58 of 58), the summary of `make signoff` by level verdict (G3), and the
+drc windows that each level's check covered (G4, in the table above and the integration notes).
+
 Open:
 
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
-  kit views have no layout); retried with signoff 1.6d in the seventh pass with the same markers.
+  kit views have no layout); retried with signoff 1.6d in the release run with the same markers.
   `make blackbox-drc` stands in for it and passes, and it fails on its bad input
   `tests/cases/blackbox_drc_offrail.txt`. While the row stands the top cannot be signed off, and
   `signoff run --release` of the top cannot pass;
-- one `make signoff` from a clean checkout within 5.5 h (design review G1): not shown. The
-  eighth pass's run was stopped in the slice's flow once its pace (14 threads, a shared machine)
-  put its end far beyond that; the flow now runs at 10 threads, and the estimate is 6.3 h with
-  one whole reroute of the top and 4.9 h with none (record of the eighth pass, section 8). On the
-  eighth pass's trial the first routed read still missed setup by 33.6 ps on two endpoints, which
-  threshold swaps now close without routing, and hold by 2.1 ps on one scan link (with the
-  data-pin hold requirement), which still needs a buffer and so a reroute;
-- the ECO rounds are not incremental (C9, not met after four attempts): a route of the changed
-  nets alone now passes where it stopped, once the nets that `flow/lib/split_pins.tcl` lists are
-  unrouted too, but each pass of the detailed router costs as much as a whole route's, so the
-  rounds route every net again (`ECO_KEEP_WIRES=1` keeps the unchanged wires; sixth pass,
-  section 3, and eighth pass, section 7);
-- the transition limit at the slices' inputs (F1) and the budgets at every stage (G1a): in the
-  flow, judged through the top's first ECO round's analysis (0 slew pins, every budget within);
-  no top has been routed to the end and signed off with them;
-- release 1.0: not made. It needs the run above; the top stays SIGNOFF OPEN on its `tool:` row
-  of `drc` alone, which by the project's rules does not stop a release (`make blackbox-drc` stands
-  in), and `signoff run --release` runs on the slice (now a step of `make signoff`). The slice
-  alone passes sign-off's release bars on the seventh pass's database (record of that pass,
-  section 6).
+- release 1.0: not made. No `make signoff` has run as one invocation to its end; the release run
+  was stopped in the top's first ECO round and resumed by step (record, section 6). The top
+  stays SIGNOFF OPEN on its `tool:` row of `drc` alone, which by the project's rules does not stop
+  a release; the slice passes sign-off's release bars in that run;
+- one `make signoff` from a clean checkout within 5.5 h (design review G1): not measured. The best
+  figure is the release run's estimate of about 5.4 h for commit 64442ae alone on the machine
+  (record, section 5), after the seventh pass's 8.5 h and the eighth pass's 6.3 h. The top's
+  detailed route (116 min, 88% of its first markers inside the spine) is the largest stage, and a
+  lower placement density in the spine was not tried (G1e). The round's estimate of its own
+  repair (G1b) was not judged, since no round repaired anything;
+- the top's margins in the release run are small: setup +6.5 ps and hold +0.03 ps in sign-off
+  (seventh pass +34.6 and +4.1 ps), and hold 0.0 ps in flat timing at FF;
+- the ECO rounds are not incremental (C9, not met after four attempts): a round that adds cells
+  routes every net again; in the release run no round added any.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -224,8 +227,9 @@ Open:
   eighth pass's top, with 27 changed nets, the kept-wire route took 21.7 and 20.6 min for its
   first two passes and still stood at 1,930 markers, where the whole route had 1,165 after the
   same time.
-- The lanes of `make signoff` were run on stub steps (outside the repository) and once on the
-  design, stopped in the slice's flow; no whole run has shown them.
+- The lanes of `make signoff` ran on the design in the release run up to the top's first ECO
+  round; its remaining steps ran by the same step rules, made outside `make signoff` after the
+  stop, so no invocation has shown the lanes to their end.
 - `scripts/drc_regions.py` takes the floorplan's regions as fixed figures from
   `flow/l2p_top/config.mk` and `macros.tcl`, not from the database; it is a report, and its bad
   input (`tests/cases/drc_regions_unread.rpt`) checks only that it refuses a line it cannot read.
@@ -249,7 +253,7 @@ Open:
 - Until the eighth pass the top's ECO stage gave the capturing registers of slice outputs extra
   hold uncertainty, which also landed on their scan-in paths, so those took hold buffers that they
   did not need; the signed-off layouts of the seventh pass carry them. The flow now puts the
-  requirement on the capturing data pins (eighth pass, section 6), which no finished top has yet.
+  requirement on the capturing data pins (eighth pass, section 6), which the release run's top has.
 - The top's placement with the input budgets sets each slice clock pin's ideal latency from the
   first point of the slice's SS insertion table (no transition), one figure for all four slices.
 - The flow's estimates differ from extraction by up to 60 ps at the top's worst endpoints; a layer
