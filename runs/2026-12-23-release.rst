@@ -10,7 +10,7 @@ the slice's flow, sign-off and release bars and the top's flow to its first
 ECO round, and was stopped at 19:04 when that round added five hold buffers
 and began to route every signal net again. At this run's pace that route
 would have taken about as long as the top's first detailed route (116 min),
-and the run would have ended too late in the session to land. The cause
+and the run would have ended later than the time set aside for it. The cause
 was fixed in ``flow/l2p_top/eco.tcl`` (commit 64442ae, section 3), and the
 remaining steps were run from 19:10 by the same step rules of ``make
 signoff`` in the same build folder (a make of their result files at
@@ -24,7 +24,8 @@ in the slice's synthesis, to add G3. A CI trial of commit 5114a49 (``.ci/run``
 on a clone of its own, empty HOME) ran beside the slice's route stage from
 14:42 to 15:27 UTC, at ``nice 5`` and from 14:54 at ``nice 19``; it passed 9
 of 9 in 44.6 min. A CI trial of commit 64442ae ran at ``nice 19`` from
-19:16, beside the top's second ECO round and views (section 5).
+19:16 to 20:00, beside the top's second ECO round, views and sign-off,
+and passed 9 of 9 (section 6).
 
 1 Stage times
 =============
@@ -241,7 +242,7 @@ routing (about 5.4 h, by the stage times above).
 
 - Release 1.0 is not made: no ``make signoff`` of one commit ran as one
   invocation to its end. The next run of commit 64442ae or later, started
-  at a session's start with nothing beside it, is that run.
+  at the start with nothing beside it, is that run.
 - G1 (5.5 h): not shown by a measurement. The estimate from this run is
   about 5.4 h, with the top's detailed route (116 min) the largest stage;
   G1e, the spine's markers, is unchanged and lower placement density in
@@ -253,4 +254,5 @@ routing (about 5.4 h, by the stage times above).
 - ``signoff run --release`` of the top was not run, since its ``drc`` row
   is open.
 - The CI trial of commit 64442ae ran at ``nice 19`` beside the top's steps
-  from 19:16 to 20:00 and passed 9 of 9.
+  from 19:16 to 20:00 and passed 9 of 9; the later commits change
+  records and documents only.
