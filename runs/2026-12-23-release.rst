@@ -5,7 +5,7 @@ Release run: ``make signoff`` from a clean checkout, resumed
 This run was to be the release run of design review section 6 (G1 to G4):
 ``make signoff SIGNOFF_FLAGS=--record`` as one invocation on a fresh clone
 of commit 5114a49, with an empty build folder under ``/var/cache``, started
-at 14:17:48 UTC at the start of a session. It ran for 4 h 47 min, through
+at 14:17:48 UTC. It ran for 4 h 47 min, through
 the slice's flow, sign-off and release bars and the top's flow to its first
 ECO round, and was stopped at 19:04 when that round added five hold buffers
 and began to route every signal net again. At this run's pace that route
