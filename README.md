@@ -30,7 +30,7 @@ row and its bad input, flat timing (58 of 58, `runs/flat_timing.txt`) and its ba
 target checks (17 of 17) and their bad inputs, the scan path check and the routed scan shift
 simulation of both levels (4 of 4 and 22 of 22), the four-state reset simulation (36 of 36), and
 `make handoff` (34 of 34 and 31 of 31, `runs/handoff.txt`) with its damaged views. This is the
-first top routed and signed off with the slices' 320 ps input transition limit (design review F1,
+first top routed and run through sign-off with the slices' 320 ps input transition limit (design review F1,
 G2) and the slices' budgets at every stage (G1a).
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
@@ -175,7 +175,7 @@ Also closed in the seventh pass: the top's hand-off read-back with the ICG Liber
 `blackbox-drc` and `handoff-cases` on a finished top (record, section 4).
 
 Closed in the release run (record `runs/2026-12-23-release.rst`): the first top routed and
-signed off with the views' input transition limit and the slices' budgets at every stage (F1,
+run through sign-off with the views' input transition limit and the slices' budgets at every stage (F1,
 G1a, G2; every budget group within at the first routed read, no slew pin, SIGNOFF OPEN on the drc
 row alone, flat timing 58 of 58), the summary of `make signoff` by level verdict (G3), and the
 drc windows that each level's check covered (G4, in the table above and the integration notes).
