@@ -452,6 +452,12 @@ The seventh pass (commit 6f67739) was checked for the time that one
 the sixth and seventh passes' stage times, more than a session. The target
 is 5.5 h on this machine (15 cores, 48 GB).
 
+The release 1.0 run (run record of that name) is one ``make signoff`` of
+commit 36f7cdb from a clean checkout, run as one invocation to its end in
+5 h 03 min with nothing else on the machine, which meets the target. The
+items below are the causes found; their covers name the run that shows
+each.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 31 8 32 24
@@ -493,7 +499,8 @@ is 5.5 h on this machine (15 cores, 48 GB).
        not within 20), hold -1.9 ps with the budgets on five capturing pins
        of slice outputs, met without the round's 10 ps margin, so since
        commit 64442ae the round ends there without routing. Open for the
-       setup gap
+       setup gap. Release 1.0 run: the same reads, both rounds ended
+       without routing
    * - G1b
      - The ECO round judges its repair on global-route estimates (+98.6 ps)
        that its reroute then misses (-29.3 ps at the next read).
@@ -533,7 +540,10 @@ is 5.5 h on this machine (15 cores, 48 GB).
        no whole run has shown the lanes' time. Release run: the lanes
        ran on the design to the top's first ECO round (the slice's
        sign-off, scan simulation and release bars beside the top's flow),
-       and the remaining steps by the same rules after the stop
+       and the remaining steps by the same rules after the stop. Release
+       1.0 run (sections 1 and 3): the lanes ran to the end in one
+       invocation; the critical path was the slice's flow, the top's flow,
+       the top's sign-off and flat timing with its bad inputs
    * - G1d
      - The thread count was a command-line option with a default of 4,
        while the detailed router's result depends on it.
@@ -546,7 +556,9 @@ is 5.5 h on this machine (15 cores, 48 GB).
        passes (eighth pass, section 3); the count is fixed, the figures of
        a whole run at it are not yet recorded. Release run: every
        stage at its fixed count; the slice's figures repeat the sixth
-       pass's to the digit
+       pass's to the digit. Release 1.0 run: every figure of both levels
+       repeats the earlier release run's, the routers' marker counts pass
+       by pass too
    * - G1e
      - The top's detailed route needs five passes (12,473 markers after
        the first, on 44,000 nets), 2.5 times the slice's time for 1.4
@@ -591,7 +603,9 @@ is 5.5 h on this machine (15 cores, 48 GB).
        ``tests/cases/signoff_steps_noverdict``; a copy of the script that
        took OPEN for signed off was caught by the first case. Release run:
        the summary read the run's step folder after its last step and
-       named l2p_top not signed off (section 4)
+       named l2p_top not signed off (section 4). Release 1.0 run: the
+       summary ended ``make signoff`` itself and named l2p_top not signed
+       off (section 3)
    * - G4
      - Sign-off's ``drc`` runs the deck on the windows that it draws (245 of
        the top's 1,221), so a pass can be read as a check of the whole die.

@@ -20,12 +20,13 @@ slice), and can interleave R beats of different IDs. The block presents the
 AW and W of a write-through in the same cycle and never stalls R or B outside
 reset.
 
-The slice is signed off (SIGNOFF PASS, with sign-off's release bars). The
-top is not: its sign-off is open on ``drc`` alone, over two SRAMs of a
-slice that the check draws without layout, where the project's own check
-finds every marker inside the SRAMs' supply pins (release run, record
-``runs/2026-12-23-release.rst``). Sign-off's ``drc`` runs the deck on the
-windows that it draws, not on the whole die: 45 of the slice's 221 windows
+These notes go with release 1.0, commit 36f7cdb. The slice is signed off
+(SIGNOFF PASS, with sign-off's release bars). The top is not: its
+sign-off is open on ``drc`` alone, over two SRAMs of a slice that the
+check draws without layout, where the project's own check finds every
+marker inside the SRAMs' supply pins (release 1.0 run, record
+``runs/2026-12-23-release-1.0.rst``; the same in the earlier release
+run). Sign-off's ``drc`` runs the deck on the windows that it draws, not on the whole die: 45 of the slice's 221 windows
 and 245 of the top's 1,221 in that run. A DRC pass of either level is
 therefore a check of those windows only.
 
@@ -274,9 +275,11 @@ since the kit's SRAM views carry no power of their own.
 Flat timing (``scripts/flat_timing``) reads sign-off's netlists and
 extracted SPEF of both levels, with each slice copy in its placed context,
 and times them one corner and mode a session. The table gives the worst
-slack in picoseconds from the release run: the slice and the top built
-from a clean checkout, the top's ECO rounds with the clock leaf swap
-(``runs/flat_timing.txt``, record ``runs/2026-12-23-release.rst``).
+slack in picoseconds from the release 1.0 run: the slice and the top
+built by one ``make signoff`` from a clean checkout of commit 36f7cdb,
+the top's ECO rounds with the clock leaf swap (``runs/flat_timing.txt``,
+record ``runs/2026-12-23-release-1.0.rst``; the earlier release run gave
+the same lines).
 
 =====  ======  ==========  ==========  ==========  ==========  ==========
 Mode   Corner  nw          ne          sw          se          top

@@ -551,6 +551,56 @@ is named in the last column.
      - open (tool: row)
      - 7,011.3
      - ``2026-12-23-release.rst``
+   * - l2p_slice
+     - e19e2da
+     - release 1.0 run, one ``make signoff`` of 36f7cdb, ECO round: whole sign-off (signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-23-release-1.0.rst``
+   * - l2p_slice
+     - e19e2da
+     - release 1.0 run, the same: sign-off's release bars (``--release``)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-23-release-1.0.rst``
+   * - l2p_top
+     - e19e2da
+     - release 1.0 run, global route (10 threads, estimate)
+     - +35.2
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``2026-12-23-release-1.0.rst``
+   * - l2p_top
+     - e19e2da
+     - release 1.0 run, first routed read, extracted, budgets applied
+     - +6.5
+     - 0
+     - -1.9
+     - \-
+     - 0
+     - \-
+     - ``2026-12-23-release-1.0.rst``
+   * - l2p_top
+     - e19e2da
+     - release 1.0 run, ECO rounds (no routing) and clock leaf swap: whole sign-off (signoff 1.6d)
+     - +6.5
+     - 0
+     - +0.03
+     - \-
+     - open (tool: row)
+     - 7,011.3
+     - ``2026-12-23-release-1.0.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

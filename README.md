@@ -8,30 +8,28 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the release run (ECO rounds and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the release runs (ECO rounds and clock leaf swap; drawn from the earlier release run, which the release 1.0 run repeated): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
-**The slice is signed off; the top is not, on one `tool:` row of sign-off's `drc` alone. Release
-1.0 is not made.** The latest whole build of both levels is the release run (record
-`runs/2026-12-23-release.rst`): `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
-5114a49 with an empty build folder, stopped after 4 h 47 min in the top's first ECO round, whose
-five hold buffers would have routed every net again, and resumed with the fix of commit 64442ae
-(the round needs no routing for hold misses inside the output budgets' margin) by the same step
-rules, from the top's routed database. It is a whole build from a clean checkout, but not one
-invocation, so it is not the release.
+**Release 1.0 is commit 36f7cdb. The slice is signed off; the top is not, on one `tool:` row of
+sign-off's `drc` alone.** Release 1.0 is the release run of record `runs/2026-12-23-release-1.0.rst`:
+`make signoff SIGNOFF_FLAGS=--record` as one invocation on a fresh clone of commit 36f7cdb with an
+empty build folder, from 22:00:25 UTC on 2026-12-23 to 03:03:59 UTC on 2026-12-24 (5 h 03 min on
+this machine, nothing else running), with 17 of 17 steps passed.
 
 In that run: **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps,
 `runs/l2p_slice_signoff.txt`), which also passes sign-off's release bars (`--release`), and
 **SIGNOFF OPEN l2p_top** (28 checks pass, setup +6.5 ps, hold +0.03 ps; `drc` open only on its
 `tool:` row, the same 186 markers where the slice's SRAMs, which have no layout, would cover them;
-`runs/l2p_top_signoff.txt`). Every own script of `make signoff` passes: the stand-in for that drc
-row and its bad input, flat timing (58 of 58, `runs/flat_timing.txt`) and its bad inputs, the
-target checks (17 of 17) and their bad inputs, the scan path check and the routed scan shift
-simulation of both levels (4 of 4 and 22 of 22), the four-state reset simulation (36 of 36), and
-`make handoff` (34 of 34 and 31 of 31, `runs/handoff.txt`) with its damaged views. This is the
-first top routed and run through sign-off with the slices' 320 ps input transition limit (design review F1,
-G2) and the slices' budgets at every stage (G1a).
+`runs/l2p_top_signoff.txt`). `make signoff` therefore ends with "not signed off: l2p_top" and a
+non-zero exit, as it must while that row is open. Every own script of `make signoff` passes: the
+stand-in for that drc row (`make blackbox-drc`) and its bad input, flat timing (58 of 58,
+`runs/flat_timing.txt`) and its bad inputs, the target checks (17 of 17) and their bad inputs, the
+scan path check and the routed scan shift simulation of both levels (4 of 4 and 22 of 22), the
+four-state reset simulation (36 of 36), and `make handoff` (34 of 34 and 31 of 31,
+`runs/handoff.txt`) with its damaged views. Every figure repeats the earlier release run of commit
+5114a49 (`runs/2026-12-23-release.rst`), which was stopped and resumed in the top's first ECO round.
 
 The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
 (commit e19e2da, design plan, section 10).
@@ -39,10 +37,10 @@ The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset s
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "release" is `runs/2026-12-23-release.rst`: both levels built from a clean
-checkout of commit 5114a49 by `make signoff`, the top's ECO rounds resumed with the flow of
-commit 64442ae, with both sign-off runs, flat timing on sign-off's parasitics and every other step
-of `make signoff`. "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "release" is the release 1.0 run, `runs/2026-12-23-release-1.0.rst`: both levels built
+by one `make signoff` from a clean checkout of commit 36f7cdb, with both sign-off runs, flat timing
+on sign-off's parasitics and every other step of `make signoff` (the earlier release run of commit
+5114a49, `runs/2026-12-23-release.rst`, gave the same figures). "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -141,21 +139,23 @@ databases. `build/signoff_steps/` holds each step's result, log and start and en
 lines (`scripts/signoff_summary`) give each level's verdict line and say which levels are signed
 off and which are not, with their open checks; it exits non-zero unless every step passed and every
 level is signed off, so while the top's drc row is open it ends with "not signed off: l2p_top".
-No invocation has yet run to its end: the release run was stopped in the top's first ECO round and
-its remaining steps run by the same rules (record of the release run). By that run's stage times
-one invocation of commit 64442ae takes about 5.4 h on this machine with nothing beside it, and the
-top's ECO rounds need no routing when only hold misses inside the output budgets' margin are left
-(record, sections 3 and 5). The ECO rounds take `ECO_KEEP_WIRES=1`
+One invocation from a clean checkout took 5 h 03 min on this machine with nothing beside it (release
+1.0 run, record `runs/2026-12-23-release-1.0.rst`, section 1); the top's ECO rounds need no routing
+when only hold misses inside the output budgets' margin are left (earlier release run, record
+`runs/2026-12-23-release.rst`, section 3). The ECO rounds take `ECO_KEEP_WIRES=1`
 to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views
 and reads each one back (integration notes, section 7).
 
 ## Releases
 
-No release has been made. Release 1.0 will name the commit of the first `make signoff` that runs
-as one invocation from a clean checkout to its end, with the slice SIGNOFF PASS and its release
-bars passed, and the top SIGNOFF PASS or OPEN on the drc `tool:` row alone (`make blackbox-drc`
-standing in). The release run of commit 5114a49 met every condition but the one invocation
-(`runs/2026-12-23-release.rst`).
+| release | commit | run | result |
+|---|---|---|---|
+| 1.0 | 36f7cdb | `make signoff SIGNOFF_FLAGS=--record`, one invocation from a clean checkout, 2026-12-23 22:00 to 2026-12-24 03:04 UTC (record `runs/2026-12-23-release-1.0.rst`) | slice SIGNOFF PASS with its release bars; top SIGNOFF OPEN on the drc `tool:` row alone, `make blackbox-drc` standing in and passing; 17 of 17 steps |
+
+Release 1.0 hands over both levels as `make handoff` gathers them (integration notes, section 7).
+The top is not signed off: its sign-off is open on the drc `tool:` row (Open items), and
+`signoff run --release` of the top was not run while that row is open. Commits after 36f7cdb
+change records and documents only, up to the next release.
 
 ## Open items
 
@@ -180,27 +180,28 @@ G1a, G2; every budget group within at the first routed read, no slew pin, SIGNOF
 row alone, flat timing 58 of 58), the summary of `make signoff` by level verdict (G3), and the
 drc windows that each level's check covered (G4, in the table above and the integration notes).
 
+Closed in the release 1.0 run (record `runs/2026-12-23-release-1.0.rst`): one `make signoff` as one
+invocation from a clean checkout, to its end, in 5 h 03 min (G1), with every step passed, the slice
+signed off with its release bars and the top open on the drc `tool:` row alone; release 1.0 is
+commit 36f7cdb.
+
 Open:
 
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
-  kit views have no layout); retried with signoff 1.6d in the release run with the same markers.
+  kit views have no layout); retried with signoff 1.6d in both release runs with the same markers.
   `make blackbox-drc` stands in for it and passes, and it fails on its bad input
   `tests/cases/blackbox_drc_offrail.txt`. While the row stands the top cannot be signed off, and
   `signoff run --release` of the top cannot pass;
-- release 1.0: not made. No `make signoff` has run as one invocation to its end; the release run
-  was stopped in the top's first ECO round and resumed by step (record, section 6). The top
-  stays SIGNOFF OPEN on its `tool:` row of `drc` alone, which by the project's rules does not stop
-  a release; the slice passes sign-off's release bars in that run;
-- one `make signoff` from a clean checkout within 5.5 h (design review G1): not measured. The best
-  figure is the release run's estimate of about 5.4 h for commit 64442ae alone on the machine
-  (record, section 5), after the seventh pass's 8.5 h and the eighth pass's 6.3 h. The top's
-  detailed route (116 min, 88% of its first markers inside the spine) is the largest stage, and a
-  lower placement density in the spine was not tried (G1e). The round's estimate of its own
-  repair (G1b) was not judged, since no round repaired anything;
-- the top's margins in the release run are small: setup +6.5 ps and hold +0.03 ps in sign-off
+- the time of one `make signoff` (design review G1): 5 h 03 min in the release 1.0 run, 27 min
+  inside the 5.5 h asked, on this machine with nothing beside it; the same work took about 5.4 h
+  by the stage times of the earlier release run, so the margin depends on the machine's pace. The
+  top's detailed route (96 to 116 min, 88% of its first markers inside the spine) is the largest
+  stage, and a lower placement density in the spine was not tried (G1e). The round's estimate of
+  its own repair (G1b) was not judged, since no round repaired anything;
+- the top's margins in both release runs are small: setup +6.5 ps and hold +0.03 ps in sign-off
   (seventh pass +34.6 and +4.1 ps), and hold 0.0 ps in flat timing at FF;
 - the ECO rounds are not incremental (C9, not met after four attempts): a round that adds cells
-  routes every net again; in the release run no round added any.
+  routes every net again; in the release runs no round added any.
 
 `signoff/pending` lists every miss that is known, with its figure.
 
@@ -227,9 +228,6 @@ Open:
   eighth pass's top, with 27 changed nets, the kept-wire route took 21.7 and 20.6 min for its
   first two passes and still stood at 1,930 markers, where the whole route had 1,165 after the
   same time.
-- The lanes of `make signoff` ran on the design in the release run up to the top's first ECO
-  round; its remaining steps ran by the same step rules, made outside `make signoff` after the
-  stop, so no invocation has shown the lanes to their end.
 - `scripts/drc_regions.py` takes the floorplan's regions as fixed figures from
   `flow/l2p_top/config.mk` and `macros.tcl`, not from the database; it is a report, and its bad
   input (`tests/cases/drc_regions_unread.rpt`) checks only that it refuses a line it cannot read.
@@ -253,7 +251,7 @@ Open:
 - Until the eighth pass the top's ECO stage gave the capturing registers of slice outputs extra
   hold uncertainty, which also landed on their scan-in paths, so those took hold buffers that they
   did not need; the signed-off layouts of the seventh pass carry them. The flow now puts the
-  requirement on the capturing data pins (eighth pass, section 6), which the release run's top has.
+  requirement on the capturing data pins (eighth pass, section 6), which both release runs' tops have.
 - The top's placement with the input budgets sets each slice clock pin's ideal latency from the
   first point of the slice's SS insertion table (no transition), one figure for all four slices.
 - The flow's estimates differ from extraction by up to 60 ps at the top's worst endpoints; a layer
