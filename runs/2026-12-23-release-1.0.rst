@@ -178,8 +178,10 @@ machine's pace, not the work done.
   of the top was not run.
 - The top's margins stay small: setup +6.5 ps and hold +0.03 ps in
   sign-off, hold 0.0 ps at FF in flat timing.
-- A CI trial of commit 36f7cdb plus this record ran after the run, not
-  beside it (README, Build and test).
+- A CI trial of commit 9e7b64d (36f7cdb with this record and its
+  documents; ``.ci/run`` on a clean clone with an empty HOME) ran after
+  the run, not beside it, from 03:05 to 03:33 UTC: 9 of 9 passed in 27
+  min. Later commits change records and documents only.
 - The layout picture of the routed top (``runs/img/l2p_top_route.png``)
   was drawn from the earlier release run's database, which this run
   repeated (section 2); it was not drawn again.
