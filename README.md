@@ -55,7 +55,7 @@ SRAMs rest on their typical-only model, so they are estimates.
 | hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | release |
 | core clock, top | 1176 ps at SS | setup +6.5 ps, the worse of both modes | met | release |
 | hold, top | 0 ps, every corner and mode | +0.03 ps at FF | met | release |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 19.8 ps, clocks 16 of 16 | met | release |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 19.8 ps on clk at SS (hclk 33.2 ps, limit 150), clocks 16 of 16 | met | release |
 | clock slew, slice | 60 ps at TT | 44.8 ps (top 55.0 ps) | met | release |
 | data slew, top | 320 ps | no pin over (worst 314.5 ps at SS); the slices' input pins too, by sign-off's `electrical` with the views' input limit | met | release |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
@@ -63,12 +63,12 @@ SRAMs rest on their typical-only model, so they are estimates.
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench |
 | total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 133,208 placed (within 10% of the plan), 173,451 final | met against the plan | release |
-| SRAM macros | 37 | 37 | met | third |
-| slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | third |
-| top outline | at most 116,450 um2 | 116,440 um2 | met | third |
-| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | third |
-| SLVT share | at most 25% per level | 0% at both levels | met | third |
-| routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | third |
+| SRAM macros | 37 | 37 | met | release |
+| slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | release |
+| top outline | at most 116,450 um2 | 116,443 um2 (321.56 x 362.12 um) | met | release |
+| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | release |
+| SLVT share | at most 25% per level | 0% at both levels | met | release |
+| routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | release |
 | static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | release |
 | DRC and LVS | no class beyond a stock block's | slice passes both (drc on 45 of its 221 windows, as sign-off draws them); top lvs passes, drc on 245 of 1,221 windows: 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | release |
 | scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | release |
