@@ -41,8 +41,9 @@ Port           Requirement
 ``clk``        850 MHz (1176 ps), setup uncertainty 35 ps, hold 10 ps. Pin
                on the north edge at the spine's centre line. The block
                balances its own tree and the four slice trees behind it
-``hclk``       333 MHz (3000 ps), asynchronous to ``clk``. Pin on the north
-               edge among the AHB-Lite pins
+``hclk``       333 MHz (3000 ps), asynchronous to ``clk``. Any frequency up
+               to 333 MHz, and it can stop. Pin on the north edge among
+               the AHB-Lite pins
 ``rst_n``      active low, can be asserted at any time, asynchronously.
                Released inside through a two-stage synchronizer and one
                reset register per slice and unit, so ``clk`` must run for

@@ -258,6 +258,10 @@ segment[19:1]}`` in 256 sets of 4 ways, with set ``segment[8:1] ^ {ns,
 4'b0000}``, way tag ``{valid, ns, segment[19:9]}`` and pseudo-LRU
 replacement. A pair is installed whether or not its pointers are present.
 
+Two directories or two present pointers must not reach the same map line. A
+directory word changed in host memory takes effect after an invalidation of
+its namespace, and until then the block can use either pointer.
+
 4.3 Line and write-through addresses
 ------------------------------------
 
@@ -394,7 +398,9 @@ ACCEPTING  the core is enabled and not applying a copy, resetting or
 BUSY       the core is in reset, draining, loading a copy or running a
            pass
 XFER       a configuration transfer is in flight, set from the data phase
-           of the write until the core has taken the copy
+           of the write until the core has taken the copy. A copy with
+           ENABLE set is taken at step 3 of section 8.6, one with ENABLE
+           clear at once
 =========  ============================================================
 
 ACCEPTING, BUSY and the error counters are kept in the core and copied to
@@ -504,8 +510,8 @@ walk entries can interleave at any beat. The slice takes one request per
 cycle and reserves a response credit before a request or replay enters the
 tag and data read (edge 3 of section 8.1).
 
-``inval_busy`` is high from the clock edge after the one at which the slice
-samples ``inval_start`` until the pass ends. ``inval_start`` is sent only
+``inval_busy`` is high from the clock edge at which the slice samples
+``inval_start`` until the pass ends. ``inval_start`` is sent only
 while ``idle`` is high and no request is on its way to the slice. ``idle``
 can lag the slice's state by two cycles, so the spine takes the slices as
 drained only after 15 consecutive cycles in which every slice is idle and no
@@ -654,7 +660,8 @@ The block handles errors as follows.
   with the flash-resident bit): the write-through is dropped with no AW or W
   and is handled as a B error. The line is invalidated, the table entry is
   freed, ``evt_wt_error`` pulses and ERR_B counts one.
-* Malformed request: answered MALFORMED, ERR_MALFORMED counts one.
+* Malformed request: answered MALFORMED, and counted in ERR_MALFORMED
+  between its acceptance and its response.
 
 8.5 Invalidation
 ----------------
@@ -720,9 +727,10 @@ takes its reset from its own register fed by the synchronizer, so the core
 logic clears one cycle after the synchronizer asserts and leaves reset one
 cycle after it releases, all units and slices in the same cycle. Requests
 accepted before the reset and not yet answered get no response. AXI
-transfers in flight are abandoned, and the AXI slave, which shares
-``rst_n``, is reset with the core. After ``rst_n`` rises, the core runs the 64-set passes and the 256-set
-pass, and asks the hclk side for a copy of the registers as they stand.
+transfers in flight are abandoned. Write-throughs that have not completed
+are lost, so the host copy can lack updates answered before the reset. The
+AXI slave, which shares ``rst_n``, is reset with the core. After ``rst_n``
+rises, the core runs the 64-set passes and the 256-set pass, and asks the hclk side for a copy of the registers as they stand.
 ``req_ready`` stays low until both passes have ended and a copy with ENABLE
 set has been applied, which raises the enable and so runs the passes again
 (section 8.6). It is therefore low for at least 64 cycles after ``rst_n``

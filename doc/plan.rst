@@ -276,9 +276,10 @@ A hit stream aimed at one slice needs one request and one response per cycle,
 which the first two rows give. The shared channels need less. Map-line reads
 are bounded by R at one line per 4 cycles for the whole block, and the
 directory cache serves one lookup per cycle for all slices. Write-throughs
-are bounded by W at one per cycle, so updates aimed at one slice are limited
-to 2 in 5 cycles by the wt channel, and updates spread over the slices are
-not limited.
+are bounded by W at one per cycle. Updates aimed at one slice are limited by
+the slice's eight write-through table entries, each held from edge 5 until
+its B response, to 0.289 per cycle with a slave that returns B one cycle
+after W. Updates spread over the slices are not limited.
 
 The slice input queue (8 places) is deeper than the request round trip, and
 an egress queue holds 12 responses of its slice while ``rsp_ready`` is low.
