@@ -103,7 +103,7 @@ if {![info exists ::env(L2P_FLOW)]} {
 
 # ---- AHB-Lite slave and the hclk scan chain, hclk ----------------------------------------
 set fabric_edge [at_mean_arrival hclk]
-set ahb_inputs  [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready}]
+set ahb_inputs  [get_ports {ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_wdata* ahb_ready hresetn}]
 set ahb_outputs [get_ports {ahb_readyout ahb_rdata* ahb_resp}]
 set_input_delay  {*}$fabric_edge -max 1200 $ahb_inputs
 set_input_delay  {*}$fabric_edge -min 0    $ahb_inputs
@@ -114,21 +114,20 @@ set_input_delay  {*}$fabric_edge -min 0    [get_ports {scan_in[21]}]
 set_output_delay {*}$fabric_edge -max 1200 [get_ports {scan_out[21]}]
 set_output_delay {*}$fabric_edge -min 0    [get_ports {scan_out[21]}]
 
-# ---- resets ---------------------------------------------------------------------------
+# ---- core reset ------------------------------------------------------------------------
 # rst_n asserts asynchronously in the reset synchronizer and is released there
-# on clk. hresetn resets the AHB slave directly and also enters a clk
-# synchronizer. Both are bounded at one core period from the pin, with no hold
-# check against a clock that they do not come from.
-set_input_delay -clock clk  0 [get_ports rst_n]
-set_input_delay -clock hclk 0 [get_ports hresetn]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# on clk. It is bounded at one core period from the pin, with no hold check.
+# hresetn is an AHB-Lite input above, and the core's view of it crosses to clk
+# from an hclk register.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ---- clk and hclk crossings -----------------------------------------------------------
-# The clocks are asynchronous. Each crossing (configuration transfer and
-# status return) ends on a synchronizer or on data that a synchronized
-# handshake qualifies, so it is bounded at one core period and has no hold
-# check.
+# The clocks are asynchronous. Each crossing (fabric reset, configuration
+# transfer and status return) ends on a synchronizer or on data that a
+# synchronized handshake qualifies, so it is bounded at one core period and has
+# no hold check.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

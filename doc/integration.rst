@@ -63,7 +63,9 @@ written the bases and set CTRL.ENABLE.
 The crossings between ``clk`` and ``hclk`` are inside the block. Each is
 bounded by ``set_max_delay -ignore_clock_latency`` of 1176 ps with
 ``set_false_path -hold``, and needs no constraint at the chip level beyond
-the two clocks being declared asynchronous.
+the two clocks being declared asynchronous. ``hresetn`` reaches the core
+through an ``hclk`` register in front of its synchronizer, so its own paths
+end on ``hclk`` registers and are timed with setup and hold.
 
 3 Port timing budgets
 =====================

@@ -339,12 +339,15 @@ leave reset one cycle after the synchronizer, all in the same cycle. The
 registers are kept apart in synthesis, which would otherwise merge them.
 ``hresetn``
 is synchronous to ``hclk`` and resets the AHB-Lite slave directly, so an
-access in the first ``hclk`` cycle after it is taken. A second synchronizer
-gives its view in the ``clk`` domain, which clears the core's enable.
-Under ``test_mode`` each synchronizer's output takes its input directly
-(``rst_n`` in both ``l2p_reset_sync`` instances, ``hresetn`` in the control
-unit), since their flops stay off the scan chains and the tester must still
-control every reset from the pins.
+access in the first ``hclk`` cycle after it is taken. It is also registered
+on ``hclk``, and a second synchronizer carries that register into the ``clk``
+domain, where it clears the core's enable. The crossing thus starts at an
+``hclk`` edge, and ``hresetn`` keeps its AHB-Lite input budget with setup
+and hold checks. Under ``test_mode`` each synchronizer's output takes its
+input directly (``rst_n`` in both ``l2p_reset_sync`` instances, the
+registered ``hresetn`` in the control unit), since their flops stay off the
+scan chains and the tester must still control every reset, ``rst_n`` from
+its pin and the fabric reset's view through the ``hclk`` chain.
 Datapath flops carry no reset. The reset behaviour seen at the ports is
 specified in the interface specification, section 8.7.
 

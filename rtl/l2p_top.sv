@@ -690,11 +690,13 @@ module l2p_top
   logic [15:0]       status_err_b;
   logic [15:0]       status_err_malformed;
   logic              status_ack;
+  logic              fabric_up;
 
   l2p_ahb_regs u_ahb_regs (
     .hclk                 (hclk),
     .hresetn              (hresetn),
     .scan_en              (scan_en),
+    .fabric_up            (fabric_up),
     .ahb_sel              (ahb_sel),
     .ahb_addr             (ahb_addr),
     .ahb_trans            (ahb_trans),
@@ -731,7 +733,7 @@ module l2p_top
     .rst_n                (control_rst_n),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
-    .hresetn              (hresetn),
+    .fabric_up            (fabric_up),
     .hold_dir_base        (hold_dir_base),
     .hold_flash_base      (hold_flash_base),
     .hold_enable          (hold_enable),

@@ -90,8 +90,9 @@ stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's chains after global placement"
 
 # Ports that the specification gives no budget in functional mode: scan, test
-# controls, clocks and resets. Scan keeps the AXI budget; the resets are timed by
-# their set_max_delay alone.
+# controls, clocks and the core reset. Scan keeps the AXI budget, and rst_n is
+# timed by its set_max_delay alone. hresetn is timed as an AHB-Lite input
+# (integration notes, sections 2 and 3).
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -119,6 +120,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name      = "hresetn"
 modes     = ["func"]
+input_ns  = [0.0, 1.200]
 driver    = "BUFx2_ASAP7_75t_R"
 
 # ---- clk and hclk crossings ------------------------------------------------------------
@@ -137,15 +139,9 @@ modes  = ["func"]
 reason = "scan data only: in func scan_en holds every scan flop on D, so the slices' chain inputs are deselected, and the func SDC cuts their setup check (hold stays timed)"
 
 [[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-to     = ["u_ahb_regs.*"]
-reason = "the AHB-Lite slave takes hresetn directly as a synchronous reset of hclk, so that an access in the first cycle after it is taken; the fabric deasserts it on hclk, and it is bounded at one core period"
-
-[[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn", "u_ahb_regs.copy_request*", "u_ahb_regs.status_ack*", "u_control.copy_ack*", "u_control.status_toggle*"]
-reason = "the fabric reset's view in clk and the handshakes of the configuration transfer and the status return, each through a two-stage l2p_sync"
+from   = ["u_ahb_regs.fabric_up*", "u_ahb_regs.copy_request*", "u_ahb_regs.status_ack*", "u_control.copy_ack*", "u_control.status_toggle*"]
+reason = "hresetn as registered on hclk, and the handshakes of the configuration transfer and the status return, each through a two-stage l2p_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,6 +7,7 @@ module l2p_ahb_regs
   input  logic              hclk,
   input  logic              hresetn,
   input  logic              scan_en,
+  output logic              fabric_up,
 
   // ---- AHB-Lite slave -----------------------------------------------------
   input  logic              ahb_sel,
@@ -71,6 +72,7 @@ module l2p_ahb_regs
   logic              transfer_pending;
   logic              copy_ack_sync;
   logic              xfer;
+  logic              ask_copy;
 
   // ==========================================================================
   // Address phase
@@ -97,8 +99,15 @@ module l2p_ahb_regs
   assign word_config = (word <= WORD_INVAL);
 
   logic [31:0] base_read;
+  logic        write_bypass;
+  logic        xfer_next;
 
-  assign base_read = dir_base[word[3:0]];
+  // A read taken at the edge that ends a write's data phase has its data phase
+  // after the write, so it takes the written value, as does the base-change
+  // compare of a write behind a write to the same register.
+  assign write_bypass = write_done && (data_word == word);
+  assign base_read    = write_bypass ? ahb_wdata : dir_base[word[3:0]];
+  assign xfer_next    = xfer || (write_done && data_config) || ask_copy;
 
   always_comb begin
     read_value = '0;
@@ -106,9 +115,9 @@ module l2p_ahb_regs
       read_value = base_read;
     end
     case (word)
-      WORD_FLASH_BASE : read_value = {1'b0, flash_base};
-      WORD_CTRL       : read_value = {31'b0, enable};
-      WORD_STATUS     : read_value = {29'b0, xfer, view_busy, view_accepting};
+      WORD_FLASH_BASE : read_value = {1'b0, write_bypass ? ahb_wdata[30:0] : flash_base};
+      WORD_CTRL       : read_value = {31'b0, write_bypass ? ahb_wdata[0] : enable};
+      WORD_STATUS     : read_value = {29'b0, xfer_next, view_busy, view_accepting};
       WORD_ERR_R      : read_value = {16'b0, view_err_r};
       WORD_ERR_B      : read_value = {16'b0, view_err_b};
       WORD_ERR_MAL    : read_value = {16'b0, view_err_malformed};
@@ -151,7 +160,8 @@ module l2p_ahb_regs
     end
   end
 
-  // Writes load the old value too, which the data phase compares against.
+  // Writes load the value before their own write too, which the data phase
+  // compares against.
   always_ff @(posedge hclk) begin
     if (access) begin
       ahb_rdata <= read_value;
@@ -255,7 +265,6 @@ module l2p_ahb_regs
   logic status_fresh;
   logic status_seen;
   logic status_sync;
-  logic ask_copy;
 
   l2p_sync u_copy_ack_sync (
     .clk (hclk),
@@ -301,6 +310,15 @@ module l2p_ahb_regs
     hold_go         <= command_go;
     hold_by_ns      <= command_by_ns;
     hold_ns         <= command_ns;
+  end
+
+  // ==========================================================================
+  // Fabric reset for the core
+  // ==========================================================================
+  // The core's view of hresetn leaves from an hclk register, so that its
+  // crossing starts at a clock edge and hresetn keeps its AHB-Lite input budget.
+  always_ff @(posedge hclk) begin
+    fabric_up <= hresetn;
   end
 
   // ==========================================================================

@@ -8,7 +8,7 @@ module l2p_control
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic              hresetn,
+  input  logic              fabric_up,
 
   // ---- configuration from the fabric clock --------------------------------
   input  logic [15:0][31:0] hold_dir_base,
@@ -112,14 +112,14 @@ module l2p_control
 
   l2p_sync u_fabric_reset_sync (
     .clk (clk),
-    .d   (hresetn),
+    .d   (fabric_up),
     .q   (fabric_up_synced)
   );
 
-  // Under test_mode the fabric reset's view takes hresetn directly, so that in
-  // scan test the tester controls it from the pin, although the synchronizer's
-  // two stages are off the chains.
-  assign fabric_up_sync = test_mode ? hresetn : fabric_up_synced;
+  // Under test_mode the fabric reset's view bypasses the synchronizer, so that
+  // in scan test it is controlled through the hclk chain, although the
+  // synchronizer's two stages are off the chains.
+  assign fabric_up_sync = test_mode ? fabric_up : fabric_up_synced;
 
   // A fabric reset withdraws the request on the fabric side through its own
   // synchronizer. Copies stay blocked a few cycles after the reset view ends,
@@ -329,7 +329,7 @@ module l2p_control
   always_ff @(posedge clk) begin
     if (status_load && rst_n) begin
       status_accepting     <= (state == ST_RUN);
-      status_busy          <= (state == ST_PASS) || (state == ST_DRAIN) || copy_held;
+      status_busy          <= (state == ST_PASS) || (state == ST_DRAIN) || (copy_held && (state == ST_IDLE));
       status_need_copy     <= need_copy && !copy_held;
       status_err_r         <= err_r;
       status_err_b         <= err_b;
