@@ -81,7 +81,8 @@ files    = ["tb/l2p_host_memory.sv", "tb/l2p_model.sv", "tb/l2p_tb.sv", "tb/l2p_
 inc      = ["tb"]
 plusargs = ["+test=workload", "+test=cold", "+test=walks", "+test=updates", "+test=victim", "+test=inval",
             "+test=rst_core", "+test=rst_fabric", "+test=errors", "+test=sets", "+test=limits",
-            "+test=random +seed=2"]
+            "+test=random +seed=2", "+test=read_behind_write", "+test=base_round_trip",
+            "+test=status_exclusive"]
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

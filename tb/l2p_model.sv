@@ -20,6 +20,7 @@ package l2p_model;
 
   int unsigned table_of_ns[16];
   bit [3:0]    allowed_tables[16];
+  bit [3:0]    either_tables[16];
 
   // ---- requests -----------------------------------------------------------
   typedef struct packed {
@@ -32,6 +33,7 @@ package l2p_model;
     logic [34:0] page;
     logic [31:0] new_ppa;
     logic [1:0]  table_id;
+    logic [3:0]  other_tables;
     logic        must_hit;
     logic        measure;
   } request_t;
@@ -209,6 +211,7 @@ package l2p_model;
     r.new_ppa      = data[31:0];
     r.malformed    = data[95] || (data[44:32] != 13'd0);
     r.table_id     = 2'(table_of_ns[r.ns]);
+    r.other_tables = (r.opcode == 2'd0) ? either_tables[r.ns] : 4'd0;
     r.must_hit     = must_hit;
     r.measure      = measure;
     next_seq++;
@@ -240,6 +243,23 @@ package l2p_model;
   endfunction
 
   // ---- responses --------------------------------------------------------------------
+  // Table whose entry a lookup returned, of those it may be answered from
+  function automatic logic [1:0] answering_table(request_t r, logic [31:0] ppa);
+    logic [30:0] line;
+    logic [31:0] ptr;
+    logic [47:0] address;
+    line = r.page[34:4];
+    for (int t = 0; t < TABLES; t++) begin
+      ptr = pointer(t, r.ns, line[30:11]);
+      if ((t != int'(r.table_id) && !r.other_tables[t]) || !ptr[31])
+        continue;
+      address = line_address(t, r.ns, line) + {42'd0, r.page[3:0], 2'b00};
+      if (ppa == host_view(address, r.seq))
+        return 2'(t);
+    end
+    return r.table_id;
+  endfunction
+
   function automatic longint unsigned respond(logic [47:0] data, longint unsigned first_seen);
     logic [9:0]      tag;
     logic [31:0]     ppa;
@@ -288,6 +308,11 @@ package l2p_model;
         fail($sformatf("%s malformed: got %s ppa %08h", what, status_name(status), ppa));
       return seq;
     end
+
+    // A lookup accepted while its namespace's base changes may be answered
+    // from either table, chosen here by its entry
+    if (r.other_tables != 0 && (status == ST_HIT || status == ST_FILLED))
+      r.table_id = answering_table(r, ppa);
 
     // order within a line
     line  = r.page[34:4];

@@ -681,6 +681,26 @@ module l2p_tb;
     u_ahb.read(address, data);
   endtask
 
+  // Transfers queued with pipe_add, then run back to back by pipe_run
+  bit          pipe_write[$];
+  logic [11:0] pipe_address[$];
+  logic [31:0] pipe_data[$];
+  logic [31:0] pipe_read[$];
+
+  function automatic void pipe_add(bit write, logic [11:0] address, logic [31:0] data = 32'd0);
+    pipe_write.push_back(write);
+    pipe_address.push_back(address);
+    pipe_data.push_back(data);
+  endfunction
+
+  task automatic pipe_run();
+    @(posedge hclk);
+    u_ahb.pipeline(pipe_write, pipe_address, pipe_data, pipe_read);
+    pipe_write.delete();
+    pipe_address.delete();
+    pipe_data.delete();
+  endtask
+
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     reg_read(address, data);
@@ -896,6 +916,9 @@ module l2p_tb;
       "limits":             test_limits();
       "full_sets_together": test_full_sets_together();
       "rst_core_enable":    test_rst_core(1);
+      "read_behind_write":  test_read_behind_write();
+      "base_round_trip":    test_base_round_trip();
+      "status_exclusive":   test_status_exclusive();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();

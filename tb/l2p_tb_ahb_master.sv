@@ -74,6 +74,55 @@ module l2p_tb_ahb_master (
     transfers++;
   endtask
 
+  // Transfers back to back: the address phase of each is taken at the edge
+  // that ends the data phase of the one before. Call it right after a rising
+  // hclk edge, as for transfer. Every output changes 100 ps after the edge,
+  // because a change made by a task resumed at the edge can reach the slave's
+  // flops before they sample under Verilator, and here the next address phase
+  // differs from the one just taken.
+  task automatic pipeline(input bit write[$], input logic [11:0] address[$], input logic [31:0] data[$],
+                          output logic [31:0] read_data[$]);
+    read_data.delete();
+    if (address.size() == 0)
+      return;
+
+    // first address phase
+    #0.1;
+    ahb_sel   <= 1;
+    ahb_trans <= 2'b10;
+    ahb_write <= write[0];
+    ahb_addr  <= address[0];
+    ahb_size  <= 3'd2;
+    @(posedge hclk);
+    while (!ahb_readyout) begin
+      wait_states++;
+      @(posedge hclk);
+    end
+
+    // data phase of one, address phase of the next
+    for (int k = 0; k < address.size(); k++) begin
+      #0.1;
+      if (write[k])
+        ahb_wdata <= data[k];
+      if (k + 1 < address.size()) begin
+        ahb_write <= write[k + 1];
+        ahb_addr  <= address[k + 1];
+      end else begin
+        ahb_sel   <= 0;
+        ahb_trans <= 2'b00;
+      end
+      @(posedge hclk);
+      while (!ahb_readyout) begin
+        wait_states++;
+        @(posedge hclk);
+      end
+      if (ahb_resp)
+        fail($sformatf("AHB %s 0x%03h in a pipeline: ERROR response", write[k] ? "write" : "read", address[k]));
+      read_data.push_back(ahb_rdata);
+      transfers++;
+    end
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit          error;

@@ -1544,4 +1544,244 @@
     full_sets_pass(1);
   endtask
 
+  // ==========================================================================
+  // Register transfers back to back
+  // ==========================================================================
+  bit stream_on = 0;
+
+  // Requests kept queued while stream_on is set: lookups only in the namespace
+  // whose base changes, lookups and updates elsewhere
+  task automatic stream(logic [3:0] changing_ns, int update_pct);
+    item_t item;
+    int    pick;
+    bit    update;
+    while (stream_on) begin
+      if (drive_queue.size() < 4) begin
+        pick   = $urandom % pool_line.size();
+        update = (pool_ns[pick] != changing_ns) && (($urandom % 100) < update_pct);
+        item   = make_item(update ? 2'd1 : 2'd0, pool_ns[pick], pool_line[pick], 4'($urandom));
+        void'(send(item));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // A host segment in tables 0 and 1, so that both give entries for its lines
+  function automatic logic [19:0] segment_in_both(logic [3:0] ns);
+    logic [19:0] segment;
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int i = 0; i < 100000; i++) begin
+      segment = 20'($urandom);
+      first   = pointer(0, ns, segment);
+      second  = pointer(1, ns, segment);
+      if (first[31] && !first[30] && second[31] && !second[30])
+        return segment;
+    end
+    fail("no segment on the host in both tables");
+    return 0;
+  endfunction
+
+  function automatic void check_behind(string name, logic [31:0] value, logic [31:0] written);
+    if (value !== written)
+      fail($sformatf("read behind a write: %s reads %08h, written %08h", name, value, written));
+  endfunction
+
+  // ==========================================================================
+  // read_behind_write: a read in the address phase after a write's data phase
+  // ==========================================================================
+  task automatic test_read_behind_write();
+    logic [31:0] base;
+    logic [30:0] moved;
+    int          index;
+
+    latency_bound = 20000;
+    wait_status_idle("before the reads behind writes");
+    index = invalidation_start(0, 0);
+
+    phase("DIR_BASE1 behind its write");
+    base = dir_base_of(table_of_ns[1], 4'd1);
+    pipe_add(1, 12'h004, 32'h1357_2468);
+    pipe_add(0, 12'h004);
+    pipe_run();
+    check_behind("DIR_BASE1", pipe_read[1], 32'h1357_2468);
+    reg_expect(12'h004, 32'h1357_2468, "DIR_BASE1 after its write");
+    wait_status_idle("DIR_BASE1 written");
+
+    phase("STATUS behind a write");
+    pipe_add(1, 12'h004, base);
+    pipe_add(0, REG_STATUS_ADDRESS);
+    pipe_run();
+    if (!pipe_read[1][2])
+      fail($sformatf("read behind a write: STATUS reads %08h behind a DIR_BASE1 write, XFER clear", pipe_read[1]));
+    wait_status_idle("DIR_BASE1 restored");
+
+    // each changed, then restored, the second write of a pair waiting on the first's copy
+    phase("FLASH_BASE and CTRL behind their writes");
+    moved = flash_base ^ 31'h0000_4000;
+    pipe_add(1, REG_FLASH_ADDRESS, {1'b0, moved});
+    pipe_add(0, REG_FLASH_ADDRESS);
+    pipe_add(1, REG_FLASH_ADDRESS, {1'b0, flash_base});
+    pipe_add(0, REG_FLASH_ADDRESS);
+    pipe_add(1, REG_CTRL_ADDRESS, 32'd0);
+    pipe_add(0, REG_CTRL_ADDRESS);
+    pipe_add(1, REG_CTRL_ADDRESS, 32'd1);
+    pipe_add(0, REG_CTRL_ADDRESS);
+    pipe_run();
+    check_behind("FLASH_BASE", pipe_read[1], {1'b0, moved});
+    check_behind("FLASH_BASE", pipe_read[3], {1'b0, flash_base});
+    check_behind("CTRL", pipe_read[5], 32'd0);
+    check_behind("CTRL", pipe_read[7], 32'd1);
+    wait_status_idle("FLASH_BASE and CTRL restored");
+    invalidation_done(index);
+
+    // requests served from the restored registers
+    pool_random(24, 4, KIND_ANY);
+    foreach (pool_line[i])
+      void'(send_request(2'($urandom % 2), pool_ns[i], pool_line[i], 4'($urandom), 0));
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // base_round_trip: a base written away and back by two writes back to back
+  // ==========================================================================
+  task automatic test_base_round_trip();
+    logic [3:0]  ns;
+    logic [19:0] segment;
+    logic [30:0] line;
+    logic [3:0]  entry;
+    int unsigned id;
+    logic [47:0] address;
+    int          index;
+
+    latency_bound          = 20000;
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 6;
+    ns      = 4'($urandom);
+    segment = segment_in_both(ns);
+    for (int i = 0; i < 12; i++) begin
+      line = line_for(ns, segment, 2'(i), 6'($urandom), 3'(i));
+      used_line[order_key(ns, line)] = 1;
+      pool_add(ns, line);
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      phase($sformatf("base written away and back, round %0d", round));
+      foreach (pool_line[i])
+        void'(send_request(2'd0, ns, pool_line[i], 4'($urandom), 0));
+      wait_quiet(20);
+
+      // table 1, then table 0 again, the second write's address phase taken
+      // at the edge that ends the first one's data phase
+      index = invalidation_start(0, 0);
+      use_table(ns, 1);
+      use_table(ns, 0);
+      either_tables[ns] = 4'b0011;
+      stream_on = 1;
+      fork
+        stream(ns, 0);
+        begin
+          idle(20 + 7 * round);
+          pipe_add(1, 12'(4 * ns), dir_base_of(1, ns));
+          pipe_add(1, 12'(4 * ns), dir_base_of(0, ns));
+          pipe_run();
+          wait_status_idle("base written away and back");
+          stream_on = 0;
+        end
+      join
+      wait_quiet(20);
+      invalidation_done(index);
+      settle_tables();
+      either_tables[ns] = 4'b0000;
+
+      // after the second copy, table 0's entries only
+      foreach (pool_line[i]) begin
+        entry = 4'($urandom);
+        request_wait(2'd0, ns, pool_line[i], entry, 0, id);
+        address = line_address(0, ns, pool_line[i]) + {42'd0, entry, 2'b00};
+        if (answered(id) && ppa_of(id) != read_word(address))
+          fail($sformatf("base written away and back: ns %0d line %08h entry %0d reads %08h, table 0 holds %08h",
+                         ns, pool_line[i], entry, ppa_of(id), read_word(address)));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // status_exclusive: STATUS read every hclk cycle across copies back to back
+  // ==========================================================================
+  task automatic test_status_exclusive();
+    logic [3:0]  ns;
+    logic [3:0]  other;
+    logic [19:0] segment;
+    logic [31:0] status;
+    logic [11:0] addresses[$];
+    int          table_id;
+    int          index;
+    int          both;
+
+    latency_bound          = 20000;
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 30;
+    ns      = 4'($urandom % 4);
+    segment = segment_in_both(ns);
+    for (int i = 0; i < 48; i++) begin
+      other = 4'(i % 4);
+      if (other == ns)
+        pool_add(ns, line_for(ns, segment, 2'($urandom), 6'($urandom), 3'($urandom)));
+      else
+        pool_add(other, fresh_line(other, 2'($urandom), 6'($urandom), KIND_ANY));
+    end
+
+    // Each pair is a base change, whose copy runs the passes, and a FLASH_BASE
+    // write of its own value, whose copy waits in the core until they end. The
+    // core stays in acceptance for one cycle between the two, which the status
+    // return sees about one time in ten, so the pair is repeated.
+    phase("STATUS across copies");
+    index = invalidation_start(0, 0);
+    either_tables[ns] = 4'b0011;
+    for (int pair = 0; pair < 24; pair++) begin
+      table_id = (pair % 2 == 0) ? 1 : 0;
+      pipe_add(1, 12'(4 * ns), dir_base_of(table_id, ns));
+      pipe_add(1, REG_FLASH_ADDRESS, {1'b0, flash_base});
+      for (int k = 0; k < ((pair == 23) ? 400 : 220); k++)
+        pipe_add(0, REG_STATUS_ADDRESS);
+    end
+    addresses = pipe_address;
+    use_table(ns, 1);
+    use_table(ns, 0);
+    rsp_hold  = 1;
+    stream_on = 1;
+    fork
+      stream(ns, 40);
+      begin
+        idle(60);
+        fork
+          pipe_run();
+          begin
+            idle(300);
+            rsp_hold = 0;
+          end
+        join
+        stream_on = 0;
+      end
+    join
+
+    both = 0;
+    foreach (pipe_read[k]) begin
+      status = pipe_read[k];
+      if (addresses[k] == REG_STATUS_ADDRESS && status[0] && status[1]) begin
+        both++;
+        fail($sformatf("STATUS %08h shows ACCEPTING and BUSY together (transfer %0d)", status, k));
+      end
+    end
+    if (pipe_read[pipe_read.size() - 1][2])
+      fail("STATUS still shows XFER at the last read");
+    $display("status_exclusive: %0d STATUS reads with ACCEPTING and BUSY together", both);
+    wait_status_idle("copies back to back");
+    wait_quiet(20);
+    invalidation_done(index);
+    settle_tables();
+    either_tables[ns] = 4'b0000;
+  endtask
+
   `include "l2p_tb_corners.svh"
