@@ -73,7 +73,9 @@ reason = "a B response is routed by the slice field of its ID, whose index bits 
 
 # The bench again with checkers bound inside the design (design review R2 and
 # R5, test pins at the slice ports). They name internal signals, so they run
-# on the RTL only, in coverage and mutants.
+# on the RTL only, in coverage and mutants. The last three runs (register
+# transfers back to back) are listed here alone, since design.json's bench
+# holds at most 12 runs, so they are not run on the netlists.
 [[extra_bench]]
 top      = "l2p_tb"
 files    = ["tb/l2p_host_memory.sv", "tb/l2p_model.sv", "tb/l2p_tb.sv", "tb/l2p_tb_ahb_master.sv",
