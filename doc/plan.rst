@@ -892,4 +892,19 @@ e19e2da    ``test_mode`` bypass behind the reset       In scan test every synchr
            fabric reset's view in ``l2p_control``)     are off the chains, so the tester
                                                        could not control it (design review,
                                                        case C6)
+010f005    The AHB-Lite slave's read value and base    A read taken at the edge that ends a
+           compare take the write that ends its data   write's data phase returned the old
+           phase                                       value, and a base written away and
+                                                       back by two writes back to back ran
+                                                       no pass (bench runs
+                                                       ``read_behind_write`` and
+                                                       ``base_round_trip``)
+010f005    STATUS.BUSY counts a held copy only in      One snapshot read ACCEPTING and BUSY
+           ``ST_IDLE``                                 together (bench run
+                                                       ``status_exclusive``)
+010f005    ``hresetn`` registered on ``hclk`` before   With ``hresetn`` timed as an AHB-Lite
+           the core's synchronizer                     input, its branch into the ``clk``
+                                                       synchronizer could not keep the
+                                                       1176 ps bound from the pin, which
+                                                       counts the input budget
 =========  ==========================================  ======================================

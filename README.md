@@ -31,8 +31,10 @@ four-state reset simulation (36 of 36), and `make handoff` (34 of 34 and 31 of 3
 `runs/handoff.txt`) with its damaged views. Every figure repeats the earlier release run of commit
 5114a49 (`runs/2026-12-23-release.rst`), which was stopped and resumed in the top's first ECO round.
 
-The RTL is the frozen RTL with one change, the `test_mode` bypass of the reset synchronizers
-(commit e19e2da, design plan, section 10).
+The RTL is the frozen RTL with the changes that the design plan lists in section 10: the
+`test_mode` bypass of the reset synchronizers (commit e19e2da), and the AHB-Lite slave's reads
+and base compare behind a write, STATUS.BUSY and the registered fabric reset (commit 010f005,
+after release 1.0).
 
 ## Targets and measured results
 
