@@ -601,6 +601,66 @@ is named in the last column.
      - open (tool: row)
      - 7,011.3
      - ``2026-12-23-release-1.0.rst``
+   * - l2p_slice
+     - e19e2da
+     - release 1.1 run, ``make views-slice`` of f0e763c, ECO round: whole sign-off (signoff 1.6d)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-24-release-1.1.rst``
+   * - l2p_slice
+     - e19e2da
+     - release 1.1 run, the same: sign-off's release bars (``--release``)
+     - +13.6
+     - 0
+     - +6.2
+     - \-
+     - pass
+     - 5,424.6
+     - ``2026-12-24-release-1.1.rst``
+   * - l2p_top
+     - 010f005
+     - release 1.1 run, global route (10 threads, estimate)
+     - +35.4
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``2026-12-24-release-1.1.rst``
+   * - l2p_top
+     - 010f005
+     - release 1.1 run, first routed read, extracted, budgets applied
+     - +4.5
+     - 0
+     - -1.0
+     - \-
+     - 0
+     - \-
+     - ``2026-12-24-release-1.1.rst``
+   * - l2p_top
+     - 010f005
+     - release 1.1 run, first ECO round (38 hold buffers, every net routed again), second read
+     - +11.8
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - \-
+     - ``2026-12-24-release-1.1.rst``
+   * - l2p_top
+     - 010f005
+     - release 1.1 run, ECO rounds and clock leaf swap: whole sign-off (signoff 1.6d)
+     - +11.8
+     - 0
+     - +4.35
+     - \-
+     - open (tool: row)
+     - 7,046.9
+     - ``2026-12-24-release-1.1.rst``
 
 Hold figures before the clock tree use ideal clocks and carry no weight. The DRC column counts the
 detailed router's own violations, or sign-off's drc verdict on sign-off rows. The first routed slice carries the RTL of 15:50, not the committed one. Rows from a05ab26 on are

@@ -23,16 +23,16 @@ l2p_top,bench_hit_latency_cycles,8
 l2p_top,bench_power_from_ns,4828
 l2p_top,bench_power_to_ns,15406
 l2p_top,bench_walks_in_flight,32
-l2p_top,cell_area_um2,7011.32
+l2p_top,cell_area_um2,7046.94
 l2p_top,core_area_um2,114939
 l2p_top,die_area_um2,116443
-l2p_top,excepted_endpoints,3740
+l2p_top,excepted_endpoints,2602
 l2p_top,exceptions,18
-l2p_top,hold_slack_ns,2.6e-05
+l2p_top,hold_slack_ns,0.004352
 l2p_top,max_delays_ns,1.176
 l2p_top,period_ns,1.176
-l2p_top,power_mw,185.803
-l2p_top,setup_slack_ns,0.006489
-l2p_top,synth_cells,34437
-l2p_top,timed_endpoints,43406
-l2p_top,wire_length_um,425485
+l2p_top,power_mw,185.782
+l2p_top,setup_slack_ns,0.011809
+l2p_top,synth_cells,34446
+l2p_top,timed_endpoints,43409
+l2p_top,wire_length_um,426911

@@ -8,28 +8,28 @@ its south edge. Table bases and invalidation commands sit behind a 32-bit AHB-Li
 fabric clock. The design is built in ASAP7 for 850 MHz (1176 ps) at the SS corner, as four identical
 slice instances around a spine (`l2p_top`) with 37 SRAM macros.
 
-![Routed top level of the release runs (ECO rounds and clock leaf swap; drawn from the earlier release run, which the release 1.0 run repeated): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
+![Routed top level of the release 1.1 run (ECO rounds and clock leaf swap): the spine between the four slices, with only the top's M7 grid (purple) over them](runs/img/l2p_top_route.png)
 
 ## Status
 
-**Release 1.0 is commit 36f7cdb. The slice is signed off; the top is not, on one `tool:` row of
-sign-off's `drc` alone.** Release 1.0 is the release run of record `runs/2026-12-23-release-1.0.rst`:
-`make signoff SIGNOFF_FLAGS=--record` as one invocation on a fresh clone of commit 36f7cdb with an
-empty build folder, from 22:00:25 UTC on 2026-12-23 to 03:03:59 UTC on 2026-12-24 (5 h 03 min on
-this machine, nothing else running), with 17 of 17 steps passed.
+**Release 1.1 is commit 2043579, with the AHB-Lite slave and fabric reset mends of commit 010f005.
+The slice is signed off; the top is not, on one `tool:` row of sign-off's `drc` alone.** Release
+1.1 is the run of record `runs/2026-12-24-release-1.1.rst`: a fresh clone and an empty build
+folder, in which `make views-slice` ran on commit f0e763c (the same slice inputs) from 16:53 to
+18:44 UTC on 2026-12-24, and then `make signoff SIGNOFF_FLAGS=--record` on commit 2043579 from
+18:44 to 23:27 UTC, with 17 of 17 steps passed. It is a whole build from a clean checkout,
+but as two invocations.
 
-In that run: **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps,
-`runs/l2p_slice_signoff.txt`), which also passes sign-off's release bars (`--release`), and
-**SIGNOFF OPEN l2p_top** (28 checks pass, setup +6.5 ps, hold +0.03 ps; `drc` open only on its
-`tool:` row, the same 186 markers where the slice's SRAMs, which have no layout, would cover them;
-`runs/l2p_top_signoff.txt`). `make signoff` therefore ends with "not signed off: l2p_top" and a
-non-zero exit, as it must while that row is open. Every own script of `make signoff` passes: the
-stand-in for that drc row (`make blackbox-drc`) and its bad input, flat timing (58 of 58,
-`runs/flat_timing.txt`) and its bad inputs, the target checks (17 of 17) and their bad inputs, the
-scan path check and the routed scan shift simulation of both levels (4 of 4 and 22 of 22), the
-four-state reset simulation (36 of 36), and `make handoff` (34 of 34 and 31 of 31,
-`runs/handoff.txt`) with its damaged views. Every figure repeats the earlier release run of commit
-5114a49 (`runs/2026-12-23-release.rst`), which was stopped and resumed in the top's first ECO round.
+In that run: **SIGNOFF PASS l2p_slice** (signoff 1.6d, setup +13.6 ps, hold +6.2 ps, the figures
+of release 1.0, `runs/l2p_slice_signoff.txt`), which also passes sign-off's release bars, and
+**SIGNOFF OPEN l2p_top** (28 checks pass, setup +11.8 ps, hold +4.4 ps at FF with `hresetn` timed
+as an AHB-Lite input; `drc` open only on its `tool:` row, the same 186 markers where the slice's
+SRAMs, which have no layout, would cover them; `runs/l2p_top_signoff.txt`). `make signoff`
+therefore ends with "not signed off: l2p_top" and a non-zero exit, as it must while that row is
+open. Every own script of `make signoff` passes: the stand-in for that drc row (`make blackbox-drc`) and its bad input, flat timing (58 of 58, `runs/flat_timing.txt`) and its bad inputs, the target checks (17 of 17) and their bad inputs, the scan path check and the routed scan shift simulation of both levels (4 of 4 and 22 of 22), the four-state reset simulation, and `make handoff` (34 of 34 and 31 of 31, `runs/handoff.txt`) with its damaged views.
+
+Release 1.0 (commit 36f7cdb, `runs/2026-12-23-release-1.0.rst`) has the RTL before 010f005 and
+was made by one invocation of `make signoff` in 5 h 03 min.
 
 The RTL is the frozen RTL with the changes that the design plan lists in section 10: the
 `test_mode` bypass of the reset synchronizers (commit e19e2da), and the AHB-Lite slave's reads
@@ -39,10 +39,11 @@ after release 1.0).
 ## Targets and measured results
 
 The table gives each target of the requirements beside its latest measured figure, with the run
-record that holds it. "release" is the release 1.0 run, `runs/2026-12-23-release-1.0.rst`: both levels built
-by one `make signoff` from a clean checkout of commit 36f7cdb, with both sign-off runs, flat timing
-on sign-off's parasitics and every other step of `make signoff` (the earlier release run of commit
-5114a49, `runs/2026-12-23-release.rst`, gave the same figures). "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
+record that holds it. "1.1" is the release 1.1 run, `runs/2026-12-24-release-1.1.rst`: both levels
+built from a clean checkout of commit 2043579 (the slice's flow by `make views-slice` on commit
+f0e763c, whose slice inputs are the same), with both sign-off runs, flat timing on sign-off's
+parasitics and every other step of `make signoff`. Its slice figures equal those of release 1.0
+(`runs/2026-12-23-release-1.0.rst`). "fourth" is `runs/2026-12-22-top-rebuild.rst`: the slice's whole sign-off in the first step of `make signoff` (flow of commit 8aafb82), and the top's third ECO round with the clock leaf swap (variant `swap`, flow of commit 1aa6bd9 and the swap stage that follows it) with its whole sign-off run, flat timing on sign-off's parasitics and the other steps of `make signoff`. "third" is `runs/2026-12-21-third-pass.rst`: the slice's whole sign-off run
 of its ECO variant (flow of commit 90eb6d2), and the top of variant `eco_swap` (flow of commit
 afecbef, three slew drivers swapped to LVT in a scratch session) judged by `signoff run --only`
 against the slice views it was built on. "signoff" is the first pass's whole sign-off runs,
@@ -53,31 +54,31 @@ SRAMs rest on their typical-only model, so they are estimates.
 
 | target | limit | measured | status | run |
 |---|---|---|---|---|
-| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | release |
-| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | release |
-| core clock, top | 1176 ps at SS | setup +6.5 ps, the worse of both modes | met | release |
-| hold, top | 0 ps, every corner and mode | +0.03 ps at FF | met | release |
-| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 19.8 ps on clk at SS (hclk 33.2 ps, limit 150), clocks 16 of 16 | met | release |
-| clock slew, slice | 60 ps at TT | 44.8 ps (top 55.0 ps) | met | release |
-| data slew, top | 320 ps | no pin over (worst 314.5 ps at SS); the slices' input pins too, by sign-off's `electrical` with the views' input limit | met | release |
+| core clock, slice | 1176 ps at SS | setup +13.6 ps | met, signed off | 1.1 |
+| hold, slice | 0 ps at SS, TT and FF, both modes | +6.2 ps | met, signed off | 1.1 |
+| core clock, top | 1176 ps at SS | setup +11.8 ps, the worse of both modes | met | 1.1 |
+| hold, top | 0 ps, every corner and mode | +4.4 ps at FF, `hresetn` timed as an AHB-Lite input | met | 1.1 |
+| port skew | 5% of the period around the mean | slice 40.8 ps at SS (limit 58.8); top 35.6 ps on clk at SS (hclk 12.1 ps, limit 150), clocks 16 of 16 | met | 1.1 |
+| clock slew, slice | 60 ps at TT | 44.8 ps (top 45.2 ps) | met | 1.1 |
+| data slew, top | 320 ps | no pin over (worst 263.9 ps at SS); the slices' input pins too, by sign-off's `electrical` with the views' input limit | met | 1.1 |
 | hit latency, worst slice | at most 9 cycles | 8 cycles (table below) | met | sign-off bench |
 | hit throughput | one request per cycle | 100% of cycles accepted | met | sign-off bench |
 | walk-queue depth | 8 to 24, nearest 117,000 cells | 8 | set | trial |
 | line fetches in flight | 4 x WALK_DEPTH | 32 | met | sign-off bench |
-| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 133,208 placed (within 10% of the plan), 173,451 final | met against the plan | release |
-| SRAM macros | 37 | 37 | met | release |
-| slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | release |
-| top outline | at most 116,450 um2 | 116,443 um2 (321.56 x 362.12 um) | met | release |
-| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | release |
-| SLVT share | at most 25% per level | 0% at both levels | met | release |
-| routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | release |
-| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | release |
-| DRC and LVS | no class beyond a stock block's | slice passes both (drc on 45 of its 221 windows, as sign-off draws them); top lvs passes, drc on 245 of 1,221 windows: 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | release |
-| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | release |
-| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | release |
-| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | release |
-| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | release (sign-off `mutants`) |
-| flat timing, four contexts | no negative slack after one rebudget | setup +18.2 ps or more and hold +6.3 ps or more in every slice context, top +6.5 and 0.0 ps; every budget met (58 of 58) | met | release |
+| total cells | about 117,000, an estimate; design plan: 132,358 at first synthesis | 133,231 placed (within 10% of the plan), 173,822 final | met against the plan | 1.1 |
+| SRAM macros | 37 | 37 | met | 1.1 |
+| slice outline | 1:1.3, tall, at most 21,836 um2, 53% utilization | 129.60 x 168.48 um, 1.300, 54.2% | met | 1.1 |
+| top outline | at most 116,450 um2 | 116,443 um2 (321.56 x 362.12 um) | met | 1.1 |
+| channels between slices | at most 10 um, plain | 7.97 um, no cells | met | 1.1 |
+| SLVT share | at most 25% per level | 0% at both levels | met | 1.1 |
+| routing layers | slice M1-M6, top M1-M7, M7 only over slices | slice M2-M6; top up to M7, 0 shapes below M7 inside the slices | met | 1.1 |
+| static IR drop | 1% slice, 2% top | slice 0.68% (VDD), top 1.24% (VDD) | met | 1.1 |
+| DRC and LVS | no class beyond a stock block's | slice passes both (drc on 45 of its 221 windows, as sign-off draws them); top lvs passes, drc on 245 of 1,221 windows: 186 markers of M4.W.3 over two tag SRAMs of `u_slice_sw`, where the SRAMs have no layout (tool: row); `make blackbox-drc` finds all 186 inside the SRAMs' supply pins | open at the top (tool) | 1.1 |
+| scan chains | full scan, at most 2,000 flops | slice 4 x 1,858, top 22 chains (longest 1,716); routed shift simulation 4 of 4 and 22 of 22 | met | 1.1 |
+| port budgets | requests 530, AXI 590, responses 640, AHB 1200 ps | top: constrained 19 of 19, sdc 23 of 23 | met | 1.1 |
+| coverage | 90% of lines and branches | slice 100% and 99.6%, top 100% and 99.1% | met | 1.1 |
+| mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | met | 1.1 (sign-off `mutants`) |
+| flat timing, four contexts | no negative slack after one rebudget | setup +18.5 ps or more and hold +6.3 ps or more in every slice context, top +11.8 and +4.4 ps; every budget met (58 of 58) | met | 1.1 |
 
 The testbench measures the hit latency of every slice with no contention, from acceptance at the
 north edge to the response at the south edge, on the RTL and on the synthesized and final netlists
@@ -142,7 +143,9 @@ lines (`scripts/signoff_summary`) give each level's verdict line and say which l
 off and which are not, with their open checks; it exits non-zero unless every step passed and every
 level is signed off, so while the top's drc row is open it ends with "not signed off: l2p_top".
 One invocation from a clean checkout took 5 h 03 min on this machine with nothing beside it (release
-1.0 run, record `runs/2026-12-23-release-1.0.rst`, section 1); the top's ECO rounds need no routing
+1.0 run, record `runs/2026-12-23-release-1.0.rst`, section 1). In the release 1.1 run the top's
+first ECO round routed every net again (91 min), and its flow took 14,368 s against 9,245 s
+(record `runs/2026-12-24-release-1.1.rst`, section 1). The top's ECO rounds need no routing
 when only hold misses inside the output budgets' margin are left (earlier release run, record
 `runs/2026-12-23-release.rst`, section 3). The ECO rounds take `ECO_KEEP_WIRES=1`
 to route only the changed nets (sixth pass, section 3). `make handoff` gathers the hand-off views
@@ -153,11 +156,13 @@ and reads each one back (integration notes, section 7).
 | release | commit | run | result |
 |---|---|---|---|
 | 1.0 | 36f7cdb | `make signoff SIGNOFF_FLAGS=--record`, one invocation from a clean checkout, 2026-12-23 22:00 to 2026-12-24 03:04 UTC (record `runs/2026-12-23-release-1.0.rst`) | slice SIGNOFF PASS with its release bars; top SIGNOFF OPEN on the drc `tool:` row alone, `make blackbox-drc` standing in and passing; 17 of 17 steps |
+| 1.1 | 2043579 | `make views-slice` on f0e763c (the same slice inputs), then `make signoff SIGNOFF_FLAGS=--record` on 2043579 in the same build folder, from a clean checkout, 2026-12-24 16:53 to 23:27 UTC (record `runs/2026-12-24-release-1.1.rst`) | slice SIGNOFF PASS with its release bars; top SIGNOFF OPEN on the drc `tool:` row alone, `make blackbox-drc` standing in and passing; 17 of 17 steps |
 
-Release 1.0 hands over both levels as `make handoff` gathers them (integration notes, section 7).
-The top is not signed off: its sign-off is open on the drc `tool:` row (Open items), and
-`signoff run --release` of the top was not run while that row is open. Commits after 36f7cdb
-change records and documents only, up to the next release.
+Each release hands over both levels as `make handoff` gathers them (integration notes, section 7).
+Release 1.1 replaces 1.0, whose AHB-Lite slave returns a register's old value to a read behind a
+write and whose `hresetn` paths have no hold check. The top is not signed off: its sign-off is open
+on the drc `tool:` row (Open items), and `signoff run --release` of the top was not run while that
+row is open. Commits after 2043579 change records and documents only, up to the next release.
 
 ## Open items
 
@@ -187,6 +192,12 @@ invocation from a clean checkout, to its end, in 5 h 03 min (G1), with every ste
 signed off with its release bars and the top open on the drc `tool:` row alone; release 1.0 is
 commit 36f7cdb.
 
+Closed in the release 1.1 run (record `runs/2026-12-24-release-1.1.rst`): the AHB-Lite slave's
+reads and base compare behind a write and STATUS.BUSY (bench runs `read_behind_write`,
+`base_round_trip` and `status_exclusive`, each failing on its bad input in `tests/cases`), and
+`hresetn` timed as an AHB-Lite input with its hold check and sign-off budget, through layout and
+sign-off of both levels (top hold +4.4 ps at FF, setup +11.8 ps); release 1.1 is commit 2043579.
+
 Open:
 
 - sign-off `drc` of the top: open on a `tool:` row (186 markers over the slice's tag SRAMs, whose
@@ -197,17 +208,32 @@ Open:
 - the time of one `make signoff` (design review G1): 5 h 03 min in the release 1.0 run, 27 min
   inside the 5.5 h asked, on this machine with nothing beside it; the same work took about 5.4 h
   by the stage times of the earlier release run, so the margin depends on the machine's pace. The
-  top's detailed route (96 to 116 min, 88% of its first markers inside the spine) is the largest
-  stage, and a lower placement density in the spine was not tried (G1e). The round's estimate of
-  its own repair (G1b) was not judged, since no round repaired anything;
-- the top's margins in both release runs are small: setup +6.5 ps and hold +0.03 ps in sign-off
-  (seventh pass +34.6 and +4.1 ps), and hold 0.0 ps in flat timing at FF;
+  release 1.1 run was not one invocation, and its top's flow alone took 4.0 h, since its first ECO
+  round routed every net again; the same work as one invocation would have taken about 6.6 h,
+  over the 5.5 h asked. The top's detailed route (85 to 116 min, 88% of its first markers inside
+  the spine in release 1.0) is the largest stage, and a lower placement density in the spine was
+  not tried (G1e);
+- the round's estimate of its own repair (G1b): in the release 1.1 run the first round's estimate
+  with the budgets applied read setup +86.9 ps and hold -14.3 ps, and the next round's extracted
+  read +11.8 and +4.4 ps, so the estimate still does not compare like with like;
+- the top's margins are small: setup +11.8 ps and hold +4.35 ps in sign-off (release 1.1),
+  and hold +4.4 ps in flat timing at FF;
 - the ECO rounds are not incremental (C9, not met after four attempts): a round that adds cells
-  routes every net again; in the release runs no round added any.
+  routes every net again, as the first round of the release 1.1 run did for 38 hold buffers
+  (91 min).
 
 `signoff/pending` lists every miss that is known, with its figure.
 
 ## Known weaknesses
+
+- The three bench runs of register transfers back to back (`read_behind_write`,
+  `base_round_trip`, `status_exclusive`) are in the top's extra bench list alone, since
+  design.json's bench holds at most 12 runs, so sign-off runs them on the RTL in coverage and
+  mutants, not on the synthesized or final netlists.
+- `status_exclusive` caught the one-cycle STATUS fault of the RTL before commit 010f005 on 11 of
+  seeds 1 to 12; its listed run and its bad input use seed 1, which catches it. In
+  `base_round_trip` the reference model takes a lookup accepted while its namespace's base changes
+  as answered from either table; only lookups after both copies are held to one table.
 
 - The top's mutant check simulates one flattened module, so the checkers bound into the slice and
   into `l2p_control` are absent there. Top mutant 93 (the copy guard restarting at 3 cycles after a
