@@ -229,6 +229,10 @@ them (port skew 12.1 ps at SS against 150).
   ``nice 19``) ran from 17:40 to 18:30 UTC beside the slice's route and ECO
   round and passed 9 of 9; the commits after it up to 2043579 change
   documents only.
+- A CI trial of commit 06d51d1 (2043579 with this record and its README
+  and excerpts; ``.ci/run`` on a clean clone, empty HOME, nothing beside
+  it) ran from 23:48 on 2026-12-24 to 00:26 UTC on 2026-12-25 and passed
+  9 of 9.
 
 The critical path of the ``make signoff`` invocation was views-top,
 signoff-top, flat-timing and flat-cases: 14,368 + 1,722 + 305 + 545 =
